@@ -1,0 +1,130 @@
+=============
+Design review
+=============
+
+Each row is a fault in the architecture that was shown by a concrete case before design work began. Every fix
+is part of the specification. Tests are runs of the top testbench ``essexite_iq_tb``, named by their plusarg,
+and the other entries are records kept in runs/.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A load tag arrives in X and takes its lane in W1 in X+1 while its consumer is in D1. A bypass that set
+       the consumer ready at the end of X+1 let it be picked in X+2, a cycle before the data exist, since X+3
+       is the earliest. The same path gave two cycles from grant to grant for single-cycle producers.
+     - serious
+     - A bypassed source neither appends nor takes a CAM entry, and its ready bit is set with the lane's W2
+       wakeups.
+     - ``test=latency``
+   * - R2
+     - D1 stops in cycle s. The credit is registered behind its 430 ps output budget, so the credits driven in
+       s-2, s-1 and s were all granted and three groups arrive after the stop. A skid buffer of two groups
+       drops the third and the core hangs.
+     - serious
+     - The skid buffer holds three groups, and the credit logic counts the groups it has granted.
+     - ``test=skid``
+   * - R3
+     - Four-entry FIFOs held the external tags. With both single-cycle lanes and FP and load tags in every
+       cycle, a bank conflict leaves a backlog that never drains. With three sources aimed at one bank, tags
+       arrive at three a cycle against two reads, a FIFO overflows and a wakeup is lost.
+     - serious
+     - A pending bit per register replaces the FIFOs and cannot overflow, since a register has one completion
+       outstanding. Tags that lose their lane set the bit, pending registers take the free lanes two a bank in
+       rotating order, and the ALU pickers hold back single-cycle uops while a register has stayed pending
+       across two ticks. Every tag is performed within 160 cycles.
+     - ``test=pending_bank``
+   * - R4
+     - A load whose value has no waiting consumer sends its tag, which waits behind single-cycle wakeups of its
+       bank. The register is freed and renamed, a new consumer appends to the row, and the stale tag then wakes
+       that consumer before its producer has run.
+     - serious
+     - Allocating a register as a destination clears its pending bit.
+     - ``test=dead_load``
+   * - R5
+     - A flush arrives in F. Groups granted in F-1 and F reach D1 in F+2 and F+3 while the truncation walk
+       runs. A new append is cut by the walk, or a new uop takes a freed entry that the walk then truncates,
+       and a consumer never wakes.
+     - serious
+     - Flush recovery pauses D1 and the credits until the walk ends. Groups granted before the flush wait in
+       the skid buffer.
+     - ``test=flush``
+   * - R6
+     - The kit's simulation model of ``fakeregfile_32x46`` ORs each write into the row, ignores the write mask,
+       starts unknown and does not compile. A reused row then decodes a merged pointer and wakes an unrelated
+       entry.
+     - serious
+     - The project has its own model, a masked overwrite that gives X for a read and a write of one row in one
+       cycle.
+     - ``test=rows``
+   * - R7
+     - The single-cycle lane tag was read from the payload in W1. The grant, a 40-to-1 read in the south band
+       and the wire back took 685 to 875 ps at SS, leaving no room for the bank arbitration, the scoreboard
+       update, the append cancel and the bypass in the same cycle.
+     - serious
+     - Each entry keeps its destination in the entry state beside the pickers. P selects the lane tags and
+       registers them, so W1 starts from flops.
+     - The placed-timing record of the trial netlist in runs/ (W1 paths at SS with scan, clock gates, OCV and
+       uncertainty).
+   * - R8
+     - D1 held the scoreboard read (470 to 560 ps), the classification, the count of CAM needs (300 ps) and the
+       stall fan-out to about 5,000 enables (280 ps), 1.5 to 1.7 ns at SS. Reading the scoreboard in D0 from
+       the pins fails the 430 ps input budget.
+     - serious
+     - A CAM shortage no longer stalls D1 in the same cycle. Sources without an entry go to the relink buffer,
+       and the pause that follows is a registered decision. If D1 still misses, it is split and the payload is
+       read in P from the grant, which keeps four cycles from arrival to issue.
+     - ``test=cam_full`` for the function. The placed-timing record of the trial netlist in runs/ for D1 at SS.
+   * - R9
+     - The middle band left after the south band, the north strip and two macro rows was 27 um tall. It put
+       the scoreboard, the pickers and the dispatch logic at 57 to 71% density while the south band stood at
+       32 to 43%.
+     - serious
+     - Band heights come from the measured unit areas for about 50% local density, and the scoreboard may use
+       the space beside the macro rows.
+     - The density map and layout picture of the trial netlist.
+   * - R10
+     - A core reset one cycle after the register port's acknowledge rose cut it to a pulse of 1 to 2 ns, which
+       the 10 ns side may or may not catch, so the outcome of the access was undefined.
+     - minor
+     - The acknowledge and the held read data keep their value through the core reset while the synchronized
+       request is high. An access acknowledged around a core reset is undone by it.
+     - ``test=reset_core``
+   * - R11
+     - While single-cycle picks are held back for a pending completion, a consumer is picked four cycles after
+       its single-cycle producer, against the three-cycle rule.
+     - minor
+     - The hold-back is stated as an exception to both latency rules.
+     - ``test=latency`` and ``test=pending_bank``, whose bound assertions name the exception.
+   * - R12
+     - Stitching scan by location again for the shorter outline reorders the chains, and the two revisions no
+       longer share one netlist.
+     - minor
+     - ``strip`` takes the scan-inserted netlist of ``base`` unchanged and is proved equivalent to it.
+     - The equivalence run between the revisions' netlists.
+   * - R13
+     - Flops behind clock gates that open only on a write keep a random power-up value through a synchronous
+       reset, so valid bits issue garbage.
+     - minor
+     - The reset is ORed into the enable of every clock gate that serves a flop with a reset.
+     - The gate-level simulation from random starts of the sign-off command's gatesim check, and the
+       four-state reset simulation.
+   * - R14
+     - The strip was taken as 12% of the height, but going from 42% to 47% utilization removes 1 - 42/47 =
+       10.6%, so a 12% cut gives 47.7%.
+     - minor
+     - The ``strip`` outline is 42/47 of the ``base`` height. The 12% macro keep-out stays as margin.
+     - The outline and utilization check.
+   * - R15
+     - Sizing at 7,000 flops and 12,000 payload cells was low. A recount gives about 8,000 flops, at least
+       14,300 payload cells and 2,600 to 3,900 hold buffers at the macro inputs, so an outline sized from the
+       synthesized netlist overshoots 42%.
+     - minor
+     - The counts are corrected, and the outline is sized from the expected placed area.
+     - The first synthesis count, and the outline and utilization check.

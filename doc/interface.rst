@@ -1,0 +1,539 @@
+=====================
+Essexite-IQ interface
+=====================
+
+``essexite_iq`` is the issue queue of the efficiency core. Rename presents up to four uops a cycle on the
+dispatch slots, the block holds each uop until both of its sources are ready, and it issues up to four uops a
+cycle on four ports: ALU 0, ALU 1, load/store and FP/SIMD. The execution units return completion tags, the
+reorder buffer sends flushes, and a register port on its own clock holds the mode bits and three event
+counters. The micro-architecture is described in Essexite-IQ specification.
+
+Conventions
+===========
+
+Every port but the register port and the scan ports belongs to ``clk``. An input in cycle t is the value
+sampled at the rising edge of ``clk`` that ends cycle t, and an output in cycle t is the value launched by the
+edge that starts it. The register port belongs to ``reg_clk``, which is asynchronous to ``clk``. ENTRIES is
+the number of queue entries, a parameter from 32 to 48.
+
+Every port is a scalar or a packed vector. A field of width W that is repeated for each dispatch slot s, issue
+port p or completion lane l occupies bits ``[s*W +: W]`` of its port. For example, the function code of slot 1
+is ``disp_func[19:10]``.
+
+An input budget is the time after the launching clock edge at which the signal reaches the pin. An output
+budget is the time that the receiver needs before its capturing edge. Both are taken against the mean clock
+arrival at the block's registers.
+
+Reorder-buffer ages are 8 bits, a wrap bit (bit 7) and an index (bits 6:0). Age a is younger than age f when
+
+.. code-block:: text
+
+   younger(a, f) = (a[7] == f[7]) ? (a[6:0] > f[6:0]) : (a[6:0] < f[6:0])
+
+The compare is unambiguous because the reorder buffer has 128 entries and at most 127 uops are in flight.
+"Program order" is dispatch order: groups in the order they are presented, and slots of a group from slot 0.
+
+Ports
+=====
+
+Dispatch
+--------
+
+A dispatch slot carries 75 bits. The block passes ``func``, ``imm`` and ``lsq`` through unchanged.
+
+=====================  =====  =========  =====  ======  ==============================================
+Port                   Width  Direction  Edge   Budget  Meaning
+=====================  =====  =========  =====  ======  ==============================================
+``disp_valid``         4      in         south  430 ps  slot valid, contiguous from slot 0
+``disp_class``         8      in         south  430 ps  2 bits a slot: 0 ALU, 1 load/store, 2 FP/SIMD
+``disp_single``        4      in         south  430 ps  single-cycle uop, ALU class only
+``disp_func``          40     in         south  430 ps  10-bit function code a slot
+``disp_dst_valid``     4      in         south  430 ps  destination valid
+``disp_dst``           32     in         south  430 ps  8-bit destination physical register a slot
+``disp_src0_valid``    4      in         south  430 ps  source 0 valid
+``disp_src0``          32     in         south  430 ps  8-bit source 0 physical register a slot
+``disp_src1_valid``    4      in         south  430 ps  source 1 valid
+``disp_src1``          32     in         south  430 ps  8-bit source 1 physical register a slot
+``disp_imm``           80     in         south  430 ps  20-bit immediate a slot
+``disp_rob``           32     in         south  430 ps  8-bit reorder-buffer age a slot
+``disp_lsq``           24     in         south  430 ps  6-bit load/store queue index a slot
+``disp_credit``        3      out        south  430 ps  slots that rename may present, 0 to 4
+=====================  =====  =========  =====  ======  ==============================================
+
+Class 3 is never presented, and ``disp_single`` is 0 for every class but ALU. The fields of a slot whose valid
+bit is 0 are ignored, as are the register fields whose valid bit is 0.
+
+Issue
+-----
+
+An issue port carries 72 bits, the dispatch fields less class and the single-cycle flag. Bit p of
+``iss_valid`` belongs to port p: 0 ALU 0, 1 ALU 1, 2 load/store, 3 FP/SIMD.
+
+=====================  =====  =========  =====  ======  ==============================================
+Port                   Width  Direction  Edge   Budget  Meaning
+=====================  =====  =========  =====  ======  ==============================================
+``iss_valid``          4      out        south  430 ps  a uop is issued on the port
+``iss_func``           40     out        south  430 ps  function code
+``iss_dst_valid``      4      out        south  430 ps  destination valid
+``iss_dst``            32     out        south  430 ps  destination register
+``iss_src0_valid``     4      out        south  430 ps  source 0 valid
+``iss_src0``           32     out        south  430 ps  source 0 register
+``iss_src1_valid``     4      out        south  430 ps  source 1 valid
+``iss_src1``           32     out        south  430 ps  source 1 register
+``iss_imm``            80     out        south  430 ps  immediate
+``iss_rob``            32     out        south  430 ps  reorder-buffer age
+``iss_lsq``            24     out        south  430 ps  load/store queue index
+=====================  =====  =========  =====  ======  ==============================================
+
+Each field is the value presented with the uop at dispatch. While ``iss_valid[p]`` is 0, the other fields of
+port p carry no meaning.
+
+Completion, flush, clocks and resets
+------------------------------------
+
+=====================  =====  =========  =====  ======  ==============================================
+Port                   Width  Direction  Edge   Budget  Meaning
+=====================  =====  =========  =====  ======  ==============================================
+``alu_tag_valid``      2      in         south  530 ps  completion on ALU lane 0 (bit 0) and lane 1
+``alu_tag``            16     in         south  530 ps  8-bit register a lane
+``fp_tag_valid``       1      in         south  530 ps  FP/SIMD completion
+``fp_tag``             8      in         south  530 ps  register
+``ld_tag_valid``       1      in         north  480 ps  load completion
+``ld_tag``             8      in         north  480 ps  register
+``flush_valid``        1      in         west   430 ps  flush
+``flush_rob``          8      in         west   430 ps  age of the youngest uop that stays
+``clk``                1      in         west           core clock
+``rst_n``              1      in         west   430 ps  core reset, active low, synchronous to ``clk``
+``reg_clk``            1      in         west           register-port clock
+``reg_rst_n``          1      in         west   4 ns    register-port reset, active low, synchronous
+                                                        to ``reg_clk``
+=====================  =====  =========  =====  ======  ==============================================
+
+Register port and scan
+----------------------
+
+The register port is timed on ``reg_clk``. The scan ports are timed in the shift mode only, in which both
+clocks run at 10 ns in phase, against ``clk``.
+
+=====================  =====  =========  =====  ======  ==============================================
+Port                   Width  Direction  Edge   Budget  Meaning
+=====================  =====  =========  =====  ======  ==============================================
+``reg_req``            1      in         west   4 ns    request
+``reg_we``             1      in         west   4 ns    write (1) or read (0)
+``reg_addr``           4      in         west   4 ns    register address
+``reg_wdata``          32     in         west   4 ns    write data
+``reg_ack``            1      out        west   4 ns    acknowledge
+``reg_rdata``          32     out        west   4 ns    read data
+``scan_en``            1      in         west   4 ns    scan shift enable, also the clock gates' test
+                                                        enable
+``scan_in``            8      in         west   4 ns    chain inputs
+``scan_out``           8      out        west   4 ns    chain outputs
+=====================  =====  =========  =====  ======  ==============================================
+
+In the RTL ``scan_in`` is not read and ``scan_out`` is tied low. Both are connected when the chains are
+stitched, and ``scan_en`` is 0 in functional operation.
+
+Rules for rename and the execution units
+========================================
+
+The block relies on the following rules, and the testbench's stimulus obeys them.
+
+* The destination registers of the valid slots of a group are distinct.
+* A register has at most one completion outstanding.
+* A register is presented again as a destination only after its producer has issued and its tag, if it sends
+  one, has arrived, and after every uop that reads its earlier value has issued or been removed by a flush.
+* Each completion input carries at most one tag a cycle. A single-cycle uop never sends a tag, and neither
+  does a uop without a destination.
+* No tag is sent for a uop removed by a flush, from the cycle after the flush on.
+* No tag is sent after a core reset for a uop dispatched before it.
+
+Credits
+=======
+
+``disp_credit`` is a register output. The value driven in cycle t is the number of slots that rename may
+present in cycle t+2. Rename presents k slots, k no greater than that credit, with the valid slots contiguous
+from slot 0. The unused part of the credit is returned, and a group with no valid slot takes no place in the
+block. A credit of 0 allows nothing in t+2. The block accepts every slot that a credit allowed and never drops
+one.
+
+The credit is 0 after a core reset (see Core reset), during flush recovery, during a relink pause, and while
+four granted groups are waiting or on their way. Otherwise it is the smaller of 4 and the number of free
+entries less the slots granted and not yet written into an entry. For a flush in cycle F, the credits driven
+from F+2 are 0 for 1 + n cycles, where n is the length of the truncation walk (Essexite-IQ specification,
+section Flush and the truncation walk) and is at most ENTRIES / 4, rounded up. A relink pause follows a group
+whose sources found no free CAM entry, and it lasts until every such source is linked. Its length depends on
+the internal state and is checked by the reference model.
+
+Uop timing
+==========
+
+Cycle A is the cycle in which a uop is presented. The block writes it into an entry in A+1 (stage D1), picks
+it in A+2 at the earliest, reads its payload in A+3, and drives it on ``iss_*`` in A+4. A uop picked in cycle P
+appears on its issue port in P+2.
+
+Each source sets the earliest cycle in which its uop can be picked, in one of three ways.
+
+* The source has no valid bit, or its register has no producer in flight. Such a source allows the pick in
+  A+2.
+* The producer is a single-cycle uop picked in cycle G. The consumer can be picked in G+3 at the earliest,
+  so it appears on its port three cycles after its producer.
+* The producer sends a completion tag, which arrives in cycle X. The consumer can be picked in X+3 at the
+  earliest and appears on its port in X+5.
+
+The earliest pick cycle of a uop is the latest of A+2 and the earliest cycles that its sources allow. The block
+picks the uop in that cycle unless one of the following holds:
+
+* an older uop of the same port is ready in that cycle,
+* the uop's group is not written into entries in A+1, because the dispatch queue holds an older group or D1 is
+  in a relink pause or in flush recovery,
+* one of the uop's sources found no free CAM entry and waits in the relink buffer,
+* the pickers hold back single-cycle uops (ALU ports only) because a completion has waited too long,
+* the wakeup of one of its producers was delayed because more than four wakeups, or more than two in one
+  pointer bank (register bits 2:0), met in one cycle.
+
+Otherwise a single-cycle producer and its consumer are picked three cycles apart, and a uop that arrives ready
+is on its port in A+4.
+
+Wakeups delayed by contention are bounded. Every completion tag is performed within 160 cycles of its arrival,
+and within one cycle when no contention exists. A tag whose register is presented again as a destination before
+the tag is performed is dropped instead, and the wait of such a tag is not checked. The testbench asserts the
+bound and reports the longest wait seen.
+
+Issue ports and order
+=====================
+
+ALU uops go to port 0 or 1, load/store uops to port 2 and FP/SIMD uops to port 3. Bit 1 of the MODE register
+selects how ALU uops are steered.
+
+* Bit 1 = 0 (reset value). ALU uops alternate between port 0 and port 1 in program order. The alternation
+  carries over from one group to the next, and the first ALU uop after a core reset goes to port 0.
+* Bit 1 = 1. An ALU uop in slot 0 or 2 goes to port 0 and one in slot 1 or 3 to port 1. The alternation is
+  not advanced while bit 1 is 1 and resumes from its last value when bit 1 returns to 0.
+
+Each port issues at most one uop a cycle, the oldest in program order among its uops whose two sources are
+ready. Every uop is issued exactly once unless a flush removes it.
+
+Completions
+===========
+
+An ALU uop that is not single-cycle and has a destination sends its tag on the ``alu_tag`` lane of the ALU
+port that it issued on. An FP/SIMD uop with a destination uses ``fp_tag``, and a load/store uop with a
+destination uses ``ld_tag``. A tag names the destination register, and it makes every waiting consumer of
+that register ready as described in Uop timing. Tags sampled while ``rst_n`` is asserted are ignored.
+
+Flush
+=====
+
+``flush_valid`` in cycle F removes every uop whose age is strictly younger than ``flush_rob``: those held in
+entries, those waiting in the dispatch queue and those presented on the dispatch slots in cycle F. Slots of the
+same group that are not younger stay. Groups presented in F+1 and later are new and are kept.
+
+A uop on ``iss_*`` in F+1 or earlier may be younger than ``flush_rob``, because it was picked before the flush
+was seen, and the execution units discard it. From F+2 on no removed uop appears on ``iss_*``. A removed
+single-cycle uop picked in F or F+1 wakes no consumer. A flush may arrive in any cycle, also during the
+recovery from an earlier flush, and each flush removes what it names.
+
+Resets
+======
+
+Core reset
+----------
+
+Let ``rst_n`` be sampled low at the ends of cycles R to U and high from U+1 on.
+
+* ``disp_credit`` and ``iss_valid`` are 0 from R+1 to U+1. What appears on ``iss_*`` in cycle R belongs to
+  the state before the reset.
+* Completion tags and flushes sampled in R to U are ignored.
+* Rename presents no slot from R on until a credit driven in U+2 or later allows it. Every credit driven
+  before is void.
+* All core state returns to its reset value: no uop held, all 256 registers ready, the counters 0 and MODE
+  0x00000001.
+* The register port acknowledges no access whose request reaches the core in R to U. A request held across the
+  reset is made after it, in U+1 or later. An acknowledge already raised stays high, and its read data stay
+  valid, until the request is lowered, but the reset undoes a write that was made before it.
+* Ports sampled in U+1 work normally.
+
+Register-port reset
+-------------------
+
+``reg_rst_n`` resets only the ``reg_clk`` side of the register port, and the core keeps working through it.
+While ``reg_rst_n`` is low, ``reg_ack`` is 0, and ``reg_req`` is not taken at an edge that samples ``reg_rst_n``
+low. A request that was taken at an earlier edge is still made in the core, and a write may then take effect
+without being acknowledged. A request held high after the reset ends is taken as a new request once the
+acknowledge of any interrupted transfer has fallen on the core side.
+
+Power-up
+--------
+
+At power-up both resets are asserted together for at least four ``reg_clk`` cycles, so that the synchronizers
+of the register port hold known values when the resets end. Later each reset may be asserted alone, for any
+number of cycles from one up.
+
+Register port
+=============
+
+Handshake
+---------
+
+The port is a four-phase handshake, sampled on the rising edge of ``reg_clk``.
+
+#. The master raises ``reg_req`` with ``reg_we``, ``reg_addr`` and ``reg_wdata``, and holds all four stable
+   until it sees ``reg_ack`` high.
+#. The block makes the access in the core domain and raises ``reg_ack``. For a read, ``reg_rdata`` is valid
+   from that edge and stays valid while ``reg_ack`` is high. For a write it carries no meaning.
+#. The master lowers ``reg_req``.
+#. The block lowers ``reg_ack``. The master raises the next request only after it has seen ``reg_ack`` low.
+
+No response time is fixed, since the request and the acknowledge each pass a two-flop synchronizer. The master
+waits for each edge of ``reg_ack`` without a time limit. A write takes effect in the core before ``reg_ack``
+rises.
+
+Register map
+------------
+
+=======  ==========  ==================  ============  ==================================================
+Address  Name        Access              Reset         Fields
+=======  ==========  ==================  ============  ==================================================
+0        MODE        read, write         0x00000001    bit 0 pointer wakeup enable, bit 1 ALU steering,
+                                                       bit 2 counter freeze, bits 31:3 read 0
+1        OVERFLOW    read, write clears  0x00000000    bits 15:0 sources written to the relink buffer
+2        CONFLICT    read, write clears  0x00000000    bits 15:0 sources that took a CAM entry
+3        STALL       read, write clears  0x00000000    bits 15:0 cycles in which the dispatch queue held a
+                                                       group and D1 took none
+4 to 15  none        read 0, write                     no register
+                     ignored
+=======  ==========  ==================  ============  ==================================================
+
+Writes to bits 31:3 of MODE are ignored. Counter bits 31:16 read 0. A write of any value to a counter clears it.
+The counters saturate at 0xFFFF.
+
+A source is counted in OVERFLOW once, in the cycle it is written into the relink buffer, and in CONFLICT in
+the cycle it takes a CAM entry, from a new group or from the relink buffer. A source takes a CAM entry when its
+producer's pointer row is full, when the pointer bank's write port went to another row, or when pointer
+wakeup is disabled. STALL counts up to one a cycle, the other two up to eight.
+
+MODE takes effect in the core in the cycle after the write is made. Groups written into entries after
+``reg_ack`` rises use the new value, those written before the request was raised use the old one, and those in
+between use either. Clearing bit 0 makes every waiting source take a CAM entry or the relink buffer instead of
+a pointer. Function is unchanged and only the timing of wakeups changes. Setting bit 2 holds all three counters
+at their value, and a clearing write still clears a frozen counter.
+
+Colliding requests
+==================
+
+The table gives the outcome wherever two requests can meet on one address or resource.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Requests
+     - Outcome
+   * - A pointer row read by a wakeup and written by an append in one cycle
+     - The append is cancelled and the wakeup takes the appended pointers from the cancelled write, so its
+       consumers are woken with that wakeup. The memory macro is never read and written at one row in one
+       cycle.
+   * - Two sources of a group whose producers' rows lie in one bank
+     - The oldest source wins the bank's write port. Younger sources naming another register of that bank
+       take CAM entries.
+   * - Two or more sources of a group naming one register
+     - They share one write and take consecutive slots of the row in program order. Sources that find the row
+       full take CAM entries.
+   * - More sources needing CAM entries than entries are free
+     - Free entries go to the sources in program order, lowest entry first. The others wait in the relink
+       buffer, and D1 takes no new group until all are linked.
+   * - A register named by a source in dispatch and performed by a wakeup in one cycle
+     - The source is made ready one cycle later, together with the consumers that the wakeup reads from the
+       row. Its consumer is picked no earlier than those.
+   * - A register allocated as a destination in the cycle a wakeup for it is performed
+     - The allocation wins. The register is left not ready, and its row holds only pointers from consumers in
+       the allocating group.
+   * - A register allocated while its stale tag is pending
+     - The pending tag is dropped and wakes nobody. By the rules for rename, no consumer of the old value is
+       waiting.
+   * - A flush in the same cycle as a dispatch group
+     - The slots of that group younger than ``flush_rob`` are removed and the others kept.
+   * - A flush in the same cycle as a completion tag
+     - The tag is performed as usual. A consumer that the flush removes is not issued.
+   * - A flush during the recovery from an earlier flush
+     - Both flushes take effect and recovery lasts until both walks have ended.
+   * - A flush during a relink pause
+     - Relink records of removed uops are dropped. The others are linked after the recovery.
+   * - More than four wakeups in one cycle, or more than two in one bank
+     - Single-cycle wakeups go first, then completion tags that arrived in the previous cycle, then waiting
+       ones. While the pickers hold back single-cycle uops, waiting ones go ahead of new ones. A tag that finds
+       no lane waits, within the bound of Uop timing.
+   * - A core reset with a register access
+     - As in Core reset. The order of the reset and an access that the core has not yet seen is free.
+   * - A register-port reset with a register access
+     - As in Register-port reset.
+   * - A clearing write with a counter event in the same cycle
+     - The clear wins and the event is lost.
+   * - A MODE write with a dispatch group
+     - The order is free. See Register map.
+   * - Two completion tags for one register
+     - They never meet, since a register has at most one completion outstanding.
+   * - A read and a write of one register
+     - The handshake allows one access at a time, so they never meet.
+
+Pin placement
+=============
+
+The dispatch slots, the credits, the issue ports and the ALU and FP/SIMD tags leave on the south edge against
+the integer datapath, in its bit-slice order with slice 0 westmost. The table below fixes that order, and the
+pin-order file is made from it. Pins are placed west to east in table order, and within a row from the low
+bit to the high bit. Bits is a single index or the range MSB:LSB of the top-level port. Slice s holds dispatch
+slot s, issue port s and the completion tags that the datapath returns in that slice. Scalar ports are listed
+with bit 0.
+
+Integer datapath interface list
+-------------------------------
+
+=====  ===============  =====
+Slice  Port             Bits
+=====  ===============  =====
+0      disp_credit      2:0
+0      disp_valid       0
+0      disp_class       1:0
+0      disp_single      0
+0      disp_func        9:0
+0      disp_dst_valid   0
+0      disp_dst         7:0
+0      disp_src0_valid  0
+0      disp_src0        7:0
+0      disp_src1_valid  0
+0      disp_src1        7:0
+0      disp_imm         19:0
+0      disp_rob         7:0
+0      disp_lsq         5:0
+0      iss_valid        0
+0      iss_func         9:0
+0      iss_dst_valid    0
+0      iss_dst          7:0
+0      iss_src0_valid   0
+0      iss_src0         7:0
+0      iss_src1_valid   0
+0      iss_src1         7:0
+0      iss_imm          19:0
+0      iss_rob          7:0
+0      iss_lsq          5:0
+0      alu_tag_valid    0
+0      alu_tag          7:0
+1      disp_valid       1
+1      disp_class       3:2
+1      disp_single      1
+1      disp_func        19:10
+1      disp_dst_valid   1
+1      disp_dst         15:8
+1      disp_src0_valid  1
+1      disp_src0        15:8
+1      disp_src1_valid  1
+1      disp_src1        15:8
+1      disp_imm         39:20
+1      disp_rob         15:8
+1      disp_lsq         11:6
+1      iss_valid        1
+1      iss_func         19:10
+1      iss_dst_valid    1
+1      iss_dst          15:8
+1      iss_src0_valid   1
+1      iss_src0         15:8
+1      iss_src1_valid   1
+1      iss_src1         15:8
+1      iss_imm          39:20
+1      iss_rob          15:8
+1      iss_lsq          11:6
+1      alu_tag_valid    1
+1      alu_tag          15:8
+2      disp_valid       2
+2      disp_class       5:4
+2      disp_single      2
+2      disp_func        29:20
+2      disp_dst_valid   2
+2      disp_dst         23:16
+2      disp_src0_valid  2
+2      disp_src0        23:16
+2      disp_src1_valid  2
+2      disp_src1        23:16
+2      disp_imm         59:40
+2      disp_rob         23:16
+2      disp_lsq         17:12
+2      iss_valid        2
+2      iss_func         29:20
+2      iss_dst_valid    2
+2      iss_dst          23:16
+2      iss_src0_valid   2
+2      iss_src0         23:16
+2      iss_src1_valid   2
+2      iss_src1         23:16
+2      iss_imm          59:40
+2      iss_rob          23:16
+2      iss_lsq          17:12
+3      disp_valid       3
+3      disp_class       7:6
+3      disp_single      3
+3      disp_func        39:30
+3      disp_dst_valid   3
+3      disp_dst         31:24
+3      disp_src0_valid  3
+3      disp_src0        31:24
+3      disp_src1_valid  3
+3      disp_src1        31:24
+3      disp_imm         79:60
+3      disp_rob         31:24
+3      disp_lsq         23:18
+3      iss_valid        3
+3      iss_func         39:30
+3      iss_dst_valid    3
+3      iss_dst          31:24
+3      iss_src0_valid   3
+3      iss_src0         31:24
+3      iss_src1_valid   3
+3      iss_src1         31:24
+3      iss_imm          79:60
+3      iss_rob          31:24
+3      iss_lsq          23:18
+3      fp_tag_valid     0
+3      fp_tag           7:0
+=====  ===============  =====
+
+North edge
+----------
+
+The load tags come from the load-store unit. Their pins are centred on the north edge in this order, west to
+east. In the ``strip`` revision they keep their order and x positions on the lowered edge.
+
+=================  ====
+Port               Bits
+=================  ====
+``ld_tag_valid``   0
+``ld_tag``         7:0
+=================  ====
+
+West edge
+---------
+
+The west pins are placed from south to north in table order, the low group from the south-west corner and the
+upper group above it.
+
+=====  =================  ====
+Group  Port               Bits
+=====  =================  ====
+low    ``clk``            0
+low    ``rst_n``          0
+low    ``reg_clk``        0
+low    ``reg_rst_n``      0
+low    ``reg_req``        0
+low    ``reg_we``         0
+low    ``reg_addr``       3:0
+low    ``reg_wdata``      31:0
+low    ``reg_ack``        0
+low    ``reg_rdata``      31:0
+upper  ``flush_valid``    0
+upper  ``flush_rob``      7:0
+upper  ``scan_en``        0
+upper  ``scan_in``        7:0
+upper  ``scan_out``       7:0
+=====  =================  ====
+
+The south and west pins stay in place in both revisions.
