@@ -41,3 +41,10 @@ lint = $(GATESYN) lint --rules chip --portable --no-async --rising-only --no-thr
 equiv = $(PYTHON) tools/equiv.py --top $(TOP) --netlist $(1) --folder $(2) --stages $(SYNTH_DIR)/stages \
 	--libs '$(SYNTH_LIBS)' --rtl '$(RTL)' --models '$(MACRO_MODELS)' --threads $(THREADS) \
 	--gatesyn $(GATESYN) --eqcheck $(EQCHECK) </dev/null >$(3) 2>&1 || $(call show_log,$(3))
+
+# the machine's own tools, which no package manager serves
+tool_commands = $(GATESYN) $(LAYPNR) $(EQCHECK) $(POPPY) $(VERILATOR) openroad signoff
+
+.PHONY: check-tools
+check-tools:
+	@for tool in $(tool_commands); do command -v $$tool >/dev/null || { echo "$$tool is not installed"; exit 1; }; done
