@@ -1,0 +1,110 @@
+set top_module essexite_iq
+set revision $::env(REV)
+set build_dir $::env(BUILD_DIR)
+set platform_dir $::env(PLATFORM_DIR)
+
+# libraries
+set site_name asap7sc7p5t
+set site_width 0.054
+set row_height 0.27
+set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+set macro_lef $platform_dir/lef/fakeregfile_32x46.lef
+set macro_liberty $platform_dir/lib/NLDM/fakeregfile_32x46.lib
+set macro_master fakeregfile_32x46
+set cell_lefs {}
+set liberty_files {}
+foreach vt {R L SL} {
+  lappend cell_lefs $platform_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+  foreach group {AO INVBUF OA SEQ SIMPLE} {
+    lappend liberty_files {*}[glob $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${vt}VT_SS_nldm_*.lib*]
+  }
+}
+# scan flops come only from the swap and clock gates only from the RTL, so repairs may not add either
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DFFASRHQN*}
+set tap_master TAPCELL_ASAP7_75t_R
+
+# routing tracks: layer, x offset and pitch, y offset and pitch
+set routing_tracks {
+  M1 0.009 0.036 0.009 0.036
+  M3 0.009 0.036 0.009 0.036
+  M4 0.009 0.036 0.012 0.048
+  M5 0.012 0.048 0.012 0.048
+  M6 0.012 0.048 0.016 0.064
+  M7 0.016 0.064 0.016 0.064
+  M8 0.116 0.080 0.116 0.080
+  M9 0.116 0.080 0.116 0.080
+}
+
+# outline
+# strip keeps the width and 42/47 of the base rows, cut from the north, for 47% instead of 42%
+set core_sites 4960
+set core_rows(base) 550
+set core_rows(strip) 491
+set core_margin 1.08
+set core_width [expr {$core_sites * $site_width}]
+set core_height [expr {$core_rows($revision) * $row_height}]
+set base_core_height [expr {$core_rows(base) * $row_height}]
+set die_width [expr {$core_width + 2 * $core_margin}]
+set die_height [expr {$core_height + 2 * $core_margin}]
+
+# utilization targets hold after the clock tree and hold buffers; the placed design is checked against them
+# with room for what those steps add
+set utilization_target(base) 42
+set utilization_target(strip) 47
+set utilization_tolerance 4
+set macro_keepout_share 0.12
+
+# pins
+# south and north pins are on M3, the one vertical layer without supply straps
+set pin_corner_keepout 2.16
+set pin_south_pitch 0.3
+set pin_south_layer M3
+set pin_north_layer M3
+set pin_west_layer M4
+set pin_north_pitch 0.576
+set pin_west_pitch 0.288
+set pin_west_start 4.32
+set pin_length 0.27
+
+# macros
+# the rows' origin is a multiple of 0.048 um, which puts every macro pin on an M4 track; the vertical halo
+# is half the gap between the rows, so no cell row is left in that gap
+set macro_bank_channel 12.96
+set macro_bank_gap 2.16
+set macro_rows_y 91.68
+set macro_row_gap 4.32
+set macro_halo_x 1.08
+set macro_halo_y 2.16
+
+# power grid
+set pdn_m5_pitch 5.4
+set pdn_m6_pitch 5.4
+set pdn_m7_pitch 10.8
+set pdn_m8_pitch 21.6
+set pdn_macro_m5_pitch 1.2
+set pdn_macro_halo 0.3
+
+# placement
+set routing_layers M2-M7
+set placement_density 0.5
+
+# scan
+set scan_chains 8
+set scan_lockup_master DLLx1_ASAP7_75t_R
+set scan_sync_first_stage {*sync*meta*}
+set scan_late_clock reg_clk
+set scan_late_chain 7
+
+# a stage's database with the slow corner's views, the functional constraints and the wire model
+proc read_stage {stage} {
+  global liberty_files macro_liberty build_dir platform_dir dont_use_cells routing_layers
+  foreach liberty $liberty_files {
+    read_liberty $liberty
+  }
+  read_liberty $macro_liberty
+  read_db $build_dir/$stage.odb
+  read_sdc $::env(SDC_FUNC)
+  source $platform_dir/setRC.tcl
+  set_dont_use $dont_use_cells
+  set_routing_layers -signal $routing_layers -clock $routing_layers
+}
