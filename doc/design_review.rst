@@ -2,9 +2,11 @@
 Design review
 =============
 
-Each row is a fault in the architecture that was shown by a concrete case before design work began. Every fix
-is part of the specification. Tests are runs of the top testbench ``essexite_iq_tb``, named by their plusarg,
-and the other entries are records kept in runs/.
+Each row is a fault that was shown by a concrete case. Rows R1 to R15 come from the review of the architecture
+before design work began. Rows R16 to R19 come from the same review of the departures from it (Essexite-IQ
+specification, section Departures from Essexite-IQ architecture) and of the split of D1 that the trial netlist
+required. Every fix is part of the specification. Tests are runs of the top testbench ``essexite_iq_tb``,
+named by their plusarg, and the other entries are records kept in runs/.
 
 .. list-table::
    :header-rows: 1
@@ -38,7 +40,8 @@ and the other entries are records kept in runs/.
      - A pending bit per register replaces the FIFOs and cannot overflow, since a register has one completion
        outstanding. Tags that lose their lane set the bit, pending registers take the free lanes two a bank in
        rotating order, and the ALU pickers hold back single-cycle uops while a register has stayed pending
-       across two ticks. Every tag is performed within 160 cycles.
+       across two ticks. Every tag is performed within the bound of Essexite-IQ interface (section Uop
+       timing).
      - ``test=pending_bank``
    * - R4
      - A load whose value has no waiting consumer sends its tag, which waits behind single-cycle wakeups of its
@@ -128,3 +131,36 @@ and the other entries are records kept in runs/.
      - minor
      - The counts are corrected, and the outline is sized from the expected placed area.
      - The first synthesis count, and the outline and utilization check.
+   * - R16
+     - A relink pause holds the group in position 0 of the dispatch queue, and that group names as a
+       destination an old pending register, the dead value of a load whose tag lost its lane. Destinations at
+       position 0 were left out of the preselection, so the register never got a lane and hold-back stayed on.
+       Hold-back stopped the single-cycle producers whose completion would free a CAM entry, the relink pause
+       never ended and the block deadlocked.
+     - serious
+     - Only registers that D1b has actually allocated are left out, and the allocation clears their pending
+       bit.
+     - ``test=dead_load`` and ``test=cam_full``
+   * - R17
+     - Tags arrive on all four completion inputs, 32 in every eight cycles, arranged around bank 0. A bank
+       pointer that moved past every register its bank offered, whether the preselection took it or not,
+       passed a register of bank 0 in each cycle in which it was offered and not taken, and that register
+       waited without bound.
+     - serious
+     - The bank pointer moves only past registers that the preselection took.
+     - ``test=pending_bank``
+   * - R18
+     - The rename rule let a register be presented again as a destination only after its producer had issued.
+       A producer removed by a flush before it issued never issues, so its register was never freed.
+     - minor
+     - The rule is restated. The producer has issued or been removed by a flush, and its tag, if it sends
+       one, has arrived.
+     - ``test=flush``
+   * - R19
+     - On the trial netlist D1 measured 1.05 to 1.15 ns before wires against the 1.067 ns period, with the
+       compare against the same-cycle lanes in series after the scoreboard read, the risk named in R8.
+     - serious
+     - D1 is split into D1a, which reads the scoreboard, and D1b, which corrects the registered read and
+       classifies. A source that meets its lane in D1b is caught a cycle later by the entries and the CAM,
+       and the payload is read in P from the grant.
+     - The placed-timing record of the trial netlist in runs/, and ``test=latency``.

@@ -14,7 +14,7 @@ Conventions
 Every port but the register port and the scan ports belongs to ``clk``. An input in cycle t is the value
 sampled at the rising edge of ``clk`` that ends cycle t, and an output in cycle t is the value launched by the
 edge that starts it. The register port belongs to ``reg_clk``, which is asynchronous to ``clk``. ENTRIES is
-the number of queue entries, a parameter from 32 to 48.
+the number of queue entries, a parameter from 32 to 48 with a default of 32.
 
 Every port is a scalar or a packed vector. A field of width W that is repeated for each dispatch slot s, issue
 port p or completion lane l occupies bits ``[s*W +: W]`` of its port. For example, the function code of slot 1
@@ -57,7 +57,7 @@ Port                   Width  Direction  Edge   Budget  Meaning
 ``disp_imm``           80     in         south  430 ps  20-bit immediate a slot
 ``disp_rob``           32     in         south  430 ps  8-bit reorder-buffer age a slot
 ``disp_lsq``           24     in         south  430 ps  6-bit load/store queue index a slot
-``disp_credit``        3      out        south  430 ps  slots that rename may present, 0 to 4
+``disp_credit``        3      out        south  430 ps  slots that rename may present, 0 or 4
 =====================  =====  =========  =====  ======  ==============================================
 
 Class 3 is never presented, and ``disp_single`` is 0 for every class but ALU. The fields of a slot whose valid
@@ -140,8 +140,9 @@ The block relies on the following rules, and the testbench's stimulus obeys them
 
 * The destination registers of the valid slots of a group are distinct.
 * A register has at most one completion outstanding.
-* A register is presented again as a destination only after its producer has issued and its tag, if it sends
-  one, has arrived, and after every uop that reads its earlier value has issued or been removed by a flush.
+* A register is presented again as a destination only after its producer has issued or been removed by a
+  flush, after its tag, if it sends one, has arrived, and after every uop that reads its earlier value has
+  issued or been removed by a flush.
 * Each completion input carries at most one tag a cycle. A single-cycle uop never sends a tag, and neither
   does a uop without a destination.
 * No tag is sent for a uop removed by a flush, from the cycle after the flush on.
@@ -151,50 +152,54 @@ Credits
 =======
 
 ``disp_credit`` is a register output. The value driven in cycle t is the number of slots that rename may
-present in cycle t+2. Rename presents k slots, k no greater than that credit, with the valid slots contiguous
-from slot 0. The unused part of the credit is returned, and a group with no valid slot takes no place in the
-block. A credit of 0 allows nothing in t+2. The block accepts every slot that a credit allowed and never drops
-one.
+present in cycle t+2, either 0 or 4. Rename presents k slots, k no greater than that credit, with the valid
+slots contiguous from slot 0. A credit of 4 allows one group of any size. A credit of 0 allows nothing in t+2.
+The block accepts every slot that a credit allowed and never drops one.
 
-The credit is 0 after a core reset (see Core reset), during flush recovery, during a relink pause, and while
-four granted groups are waiting or on their way. Otherwise it is the smaller of 4 and the number of free
-entries less the slots granted and not yet written into an entry. For a flush in cycle F, the credits driven
-from F+2 are 0 for 1 + n cycles, where n is the length of the truncation walk (Essexite-IQ specification,
-section Flush and the truncation walk) and is at most ENTRIES / 4, rounded up. A relink pause follows a group
-whose sources found no free CAM entry, and it lasts until every such source is linked. Its length depends on
-the internal state and is checked by the reference model.
+The credit is 0 after a core reset (see Core reset), during flush recovery, during a relink pause, and while four
+granted groups are waiting in the block's dispatch queue or on their way to it. Otherwise it is 4. A group
+stops counting when the block takes it from the dispatch queue, and a group without a valid slot, or whose
+slots a flush removes, takes no place. The credit reserves no entries. A group that finds fewer free
+entries than it has valid slots waits until enough uops have issued, and the groups behind it hold the credit
+at 0 once four of them are waiting or on their way.
+
+For a flush in cycle F, the credits driven from F+2 are 0 for 1 + n cycles, where n is the length of the
+truncation walk (Essexite-IQ specification, section Flush and the truncation walk) and is at most 2 * ENTRIES.
+A relink pause follows a group whose sources found no free CAM entry, and it lasts until every such source is
+linked. Its length depends on the internal state and is checked by the reference model.
 
 Uop timing
 ==========
 
-Cycle A is the cycle in which a uop is presented. The block writes it into an entry in A+1 (stage D1), picks
-it in A+2 at the earliest, reads its payload in A+3, and drives it on ``iss_*`` in A+4. A uop picked in cycle P
-appears on its issue port in P+2.
+Cycle A is the cycle in which a uop is presented. The block reads the scoreboard for it in A+1 (stage D1a),
+writes it into an entry in A+2 (stage D1b), picks it and reads its payload in A+3 at the earliest, and drives it
+on ``iss_*`` in A+4. A uop picked in cycle P appears on its issue port in P+1.
 
 Each source sets the earliest cycle in which its uop can be picked, in one of three ways.
 
 * The source has no valid bit, or its register has no producer in flight. Such a source allows the pick in
-  A+2.
-* The producer is a single-cycle uop picked in cycle G. The consumer can be picked in G+3 at the earliest,
-  so it appears on its port three cycles after its producer.
+  A+3.
+* The producer is a single-cycle uop picked in cycle G, which appears on its port in G+1. The consumer can be
+  picked in G+3 at the earliest and appears on its port in G+4, three cycles after its producer.
 * The producer sends a completion tag, which arrives in cycle X. The consumer can be picked in X+3 at the
-  earliest and appears on its port in X+5.
+  earliest and appears on its port in X+4.
 
-The earliest pick cycle of a uop is the latest of A+2 and the earliest cycles that its sources allow. The block
+The earliest pick cycle of a uop is the latest of A+3 and the earliest cycles that its sources allow. The block
 picks the uop in that cycle unless one of the following holds:
 
 * an older uop of the same port is ready in that cycle,
-* the uop's group is not written into entries in A+1, because the dispatch queue holds an older group or D1 is
-  in a relink pause or in flush recovery,
+* the uop's group is not written into entries in A+2, because an older group is ahead of it, D1b is in a relink
+  pause or in flush recovery, or fewer entries are free than the group has valid slots,
 * one of the uop's sources found no free CAM entry and waits in the relink buffer,
-* the pickers hold back single-cycle uops (ALU ports only) because a completion has waited too long,
+* the pickers hold back single-cycle uops (ALU ports only) because a completion tag has waited for its wakeup
+  for more than 32 cycles,
 * the wakeup of one of its producers was delayed because more than four wakeups, or more than two in one
   pointer bank (register bits 2:0), met in one cycle.
 
 Otherwise a single-cycle producer and its consumer are picked three cycles apart, and a uop that arrives ready
 is on its port in A+4.
 
-Wakeups delayed by contention are bounded. Every completion tag is performed within 160 cycles of its arrival,
+Wakeups delayed by contention are bounded. Every completion tag is performed within 200 cycles of its arrival,
 and within one cycle when no contention exists. A tag whose register is presented again as a destination before
 the tag is performed is dropped instead, and the wait of such a tag is not checked. The testbench asserts the
 bound and reports the longest wait seen.
@@ -228,10 +233,10 @@ Flush
 entries, those waiting in the dispatch queue and those presented on the dispatch slots in cycle F. Slots of the
 same group that are not younger stay. Groups presented in F+1 and later are new and are kept.
 
-A uop on ``iss_*`` in F+1 or earlier may be younger than ``flush_rob``, because it was picked before the flush
-was seen, and the execution units discard it. From F+2 on no removed uop appears on ``iss_*``. A removed
-single-cycle uop picked in F or F+1 wakes no consumer. A flush may arrive in any cycle, also during the
-recovery from an earlier flush, and each flush removes what it names.
+A uop on ``iss_*`` in F+1 or earlier may be younger than ``flush_rob``, because it was picked in F or earlier,
+before the flush was seen, and the execution units discard it. From F+2 on no removed uop appears on
+``iss_*``. A removed single-cycle uop picked in F or F+1 wakes no consumer. A flush may arrive in any cycle,
+also during the recovery from an earlier flush, and each flush removes what it names.
 
 Resets
 ======
@@ -241,8 +246,8 @@ Core reset
 
 Let ``rst_n`` be sampled low at the ends of cycles R to U and high from U+1 on.
 
-* ``disp_credit`` and ``iss_valid`` are 0 from R+1 to U+1. What appears on ``iss_*`` in cycle R belongs to
-  the state before the reset.
+* ``disp_credit`` and ``iss_valid`` are 0 from R+1 to U+1. In cycle R they, and the other ``iss_*`` fields,
+  can still show values from before the reset.
 * Completion tags and flushes sampled in R to U are ignored.
 * Rename presents no slot from R on until a credit driven in U+2 or later allows it. Every credit driven
   before is void.
@@ -257,17 +262,18 @@ Register-port reset
 -------------------
 
 ``reg_rst_n`` resets only the ``reg_clk`` side of the register port, and the core keeps working through it.
-While ``reg_rst_n`` is low, ``reg_ack`` is 0, and ``reg_req`` is not taken at an edge that samples ``reg_rst_n``
-low. A request that was taken at an earlier edge is still made in the core, and a write may then take effect
-without being acknowledged. A request held high after the reset ends is taken as a new request once the
-acknowledge of any interrupted transfer has fallen on the core side.
+``reg_ack`` is 0 in every ``reg_clk`` cycle in which ``reg_rst_n`` is low, the first one included. ``reg_req`` is
+not taken at an edge that samples ``reg_rst_n`` low. An access that the reset cuts before ``reg_ack`` rises may
+or may not have been made in the core, so a write may take effect without being acknowledged. A request held
+high after the reset ends is taken as a new request once the acknowledge of any interrupted transfer has fallen
+on the core side, so the access can be made twice.
 
 Power-up
 --------
 
-At power-up both resets are asserted together for at least four ``reg_clk`` cycles, so that the synchronizers
-of the register port hold known values when the resets end. Later each reset may be asserted alone, for any
-number of cycles from one up.
+At power-up both resets must be asserted together for at least four ``reg_clk`` cycles, so that the
+synchronizers of the register port hold known values when the resets end. Later each reset may be asserted
+alone, for any number of cycles from one up.
 
 Register port
 =============
@@ -312,6 +318,10 @@ the cycle it takes a CAM entry, from a new group or from the relink buffer. A so
 producer's pointer row is full, when the pointer bank's write port went to another row, or when pointer
 wakeup is disabled. STALL counts up to one a cycle, the other two up to eight.
 
+Counter events are registered and added to their counters one cycle later. A clearing write wins over the
+addition in its own cycle, so it drops the events of the cycle before the write, and the events of its own
+cycle are counted after the clear.
+
 MODE takes effect in the core in the cycle after the write is made. Groups written into entries after
 ``reg_ack`` rises use the new value, those written before the request was raised use the old one, and those in
 between use either. Clearing bit 0 makes every waiting source take a CAM entry or the relink buffer instead of
@@ -341,16 +351,21 @@ The table gives the outcome wherever two requests can meet on one address or res
        full take CAM entries.
    * - More sources needing CAM entries than entries are free
      - Free entries go to the sources in program order, lowest entry first. The others wait in the relink
-       buffer, and D1 takes no new group until all are linked.
-   * - A register named by a source in dispatch and performed by a wakeup in one cycle
+       buffer, and D1b takes no new group until all are linked.
+   * - A register named by a source in dispatch and performed by a wakeup in the cycle the source is
+       classified
      - The source is made ready one cycle later, together with the consumers that the wakeup reads from the
-       row. Its consumer is picked no earlier than those.
+       row, and its consumer is picked no earlier than those. For that cycle the source may hold a CAM entry,
+       which is counted in CONFLICT and can send another source to the relink buffer, or a pointer slot of
+       the row.
    * - A register allocated as a destination in the cycle a wakeup for it is performed
      - The allocation wins. The register is left not ready, and its row holds only pointers from consumers in
        the allocating group.
    * - A register allocated while its stale tag is pending
      - The pending tag is dropped and wakes nobody. By the rules for rename, no consumer of the old value is
        waiting.
+   * - A group with more valid slots than free entries
+     - The group waits whole until enough entries are free. It is never split.
    * - A flush in the same cycle as a dispatch group
      - The slots of that group younger than ``flush_rob`` are removed and the others kept.
    * - A flush in the same cycle as a completion tag
@@ -367,8 +382,8 @@ The table gives the outcome wherever two requests can meet on one address or res
      - As in Core reset. The order of the reset and an access that the core has not yet seen is free.
    * - A register-port reset with a register access
      - As in Register-port reset.
-   * - A clearing write with a counter event in the same cycle
-     - The clear wins and the event is lost.
+   * - A clearing write with a counter event in the cycle before it
+     - The clear wins and the event is lost. An event in the cycle of the write is counted after the clear.
    * - A MODE write with a dispatch group
      - The order is free. See Register map.
    * - Two completion tags for one register

@@ -23,7 +23,7 @@ the north.
 =================================  ====================================================
 Item                               Value
 =================================  ====================================================
-Queue entries                      ``ENTRIES``, 40 planned, 32 to 48 accepted
+Queue entries                      ``ENTRIES`` = 32, set from the first synthesis
 Physical registers                 256, in eight pointer banks of 32 rows
 Pointers a row                     5
 Pointer table                      16 macros ``fakeregfile_32x46``, two copies a bank
@@ -37,45 +37,49 @@ Payload                            71 bits an entry, 4 write and 4 read ports
 Pipeline
 ========
 
-A uop presented in cycle A passes the stages below. The stages after D2 are counted from the cycle in which the
-uop is picked.
+A uop presented in cycle A passes the stages below. D1a and D1b together are called D1 where the split does
+not matter. The stages from P on are counted from the cycle in which the uop is picked.
 
 ======  =====================  ==================================================================================
 Stage   Cycle                  Work
 ======  =====================  ==================================================================================
 D0      A                      The group on the dispatch pins is written into the dispatch queue.
-D1      A+1                    Scoreboard read for eight sources, classification of each source, entry
-                               allocation, ALU steering, payload and entry-state write, age update, pointer-append
-                               arbitration and merging, CAM allocation, relink, scoreboard updates.
-D2      A+2                    Pointer appends written into both copies of one row a bank.
-P       A+2 at the earliest    Four pickers grant. Granted entries are freed. Single-cycle ALU grants register
-                               their lane tags (destination and age).
+D1a     A+1                    Scoreboard read for eight sources, registered. The group in position 0 of the
+                               dispatch queue moves into the D1b register.
+D1b     A+2                    Correction of the read, classification of each source, entry allocation, ALU
+                               steering, payload and entry-state write, age update, pointer-append arbitration
+                               and merging, CAM allocation, relink, scoreboard updates.
+D2      A+3                    Pointer appends written into both copies of one row a bank.
+P       A+3 at the earliest    Four pickers grant. Payload of the granted entries read into the issue registers.
+                               Granted entries are freed. Single-cycle ALU grants register their lane tags
+                               (destination and age).
 W1      P+1                    Wakeup lanes chosen, bank read addresses driven, scoreboard set ready, CAM compare.
-                               Payload of the granted entries read into the issue registers.
 W2      P+2                    Row data decoded into pointer wakeups. Entry ready bits set at the end of W2.
-Out     P+2                    ``iss_*`` driven from the issue registers.
+Out     P+1                    ``iss_*`` driven from the issue registers.
 ======  =====================  ==================================================================================
 
 The table below follows a single-cycle producer and a consumer of its result, presented in one group in cycle 0.
-The consumer is picked three cycles after the producer.
+The consumer is picked three cycles after the producer and appears on ``iss_*`` three cycles after it.
 
 =====  ========================================  ========================================
 Cycle  Producer                                  Consumer
 =====  ========================================  ========================================
 0      presented                                 presented
-1      D1, entry written                         D1, linked to the producer's row
-2      P, picked, lane tag registered            D2, pointer written
-3      W1, payload read, row read                waiting
-4      on ``iss_*``, W2, row decoded             ready bit set at the end of the cycle
-5                                                P, picked
-6                                                W1, payload read
+1      D1a, scoreboard read                      D1a, scoreboard read
+2      D1b, entry written                        D1b, linked to the producer's row
+3      P, picked, payload read, lane tag         D2, pointer written
+       registered
+4      on ``iss_*``, W1, row read                waiting
+5      W2, row decoded                           ready bit set at the end of the cycle
+6                                                P, picked, payload read
 7                                                on ``iss_*``
 =====  ========================================  ========================================
 
 Two loops set the clock. The wakeup loop runs from the grant in P through the row read in W1 and the decode in
-W2 back to the pickers. The dispatch loop runs from the scoreboard read in D1 through the classification to
-the scoreboard write in the same cycle. The tag of a single-cycle lane is taken from the entry state beside the
-pickers and registered in P. W1 therefore starts from flops.
+W2 back to the pickers. The dispatch loop runs from the registered read in D1b through the corrections and the
+classification to the scoreboard writes of the same cycle, while the read for the next group takes D1a on its
+own. The tag of a single-cycle lane is taken from the entry state beside the pickers and registered in P, so
+W1 starts from flops. P carries the pick and the payload read into the issue registers.
 
 Units
 =====
@@ -85,51 +89,80 @@ Dispatch queue and credits
 
 The dispatch queue holds four groups. Position 0 is the D0 register and positions 1 to 3 are the skid buffer,
 each skid position behind its own clock gate. Each cycle the group on the pins, if it has a valid slot, is
-written into the first position that is free after this cycle's pop. When D1 takes the group in position 0,
-the others shift down by one. D1 reads position 0 only, which keeps a read multiplexer out of its path.
+written into the first position that is free after this cycle's pop. D1a pops position 0 into the D1b register
+when that register is empty or D1b takes its group in this cycle, and the other positions shift down by one.
+D1a reads position 0 only, which keeps a read multiplexer out of its path. The D1b register holds one more
+group, which the credits do not count.
 
-The credit logic keeps two counts. The spare count is the number of free entries less the slots granted and not
-yet written into entries. The reservation count is the number of groups granted and either on their way over
-the pins or waiting in the queue. The credit computed in cycle t and driven in t+1 is 0 in reset, in flush
-recovery, in a relink pause or when four groups are reserved, and otherwise the smaller of 4 and the spare
-count. When a group arrives, the slots of its credit that rename did not use are returned, and a group without a
-valid slot releases its reservation. Slots removed from the queue by a flush are returned as well.
+The credits count groups and reserve no entries. The reservation count is the number of groups granted and not
+yet popped by D1a, either on their way over the pins or waiting in positions 0 to 3. The credit computed in
+cycle t and driven in t+1 is 0 in reset, in flush recovery, in a relink pause or when four groups are reserved,
+and 4 otherwise. A group without a valid slot releases its reservation when it arrives, and a group whose slots
+a flush removes releases its position as well. D1b takes a group only when the free entries, counted from the
+registered free vector, are at least its valid slots, and otherwise holds it. The pops then stop, the queue
+fills, and the credit falls to 0 once four groups are reserved.
 
 The queue depth follows from the credit round trip. A credit computed in cycle c is driven in c+1, its group is
-presented in c+3 and written into a queue position at the end of that cycle, and D1 takes it in c+4 at the
+presented in c+3 and written into a queue position at the end of that cycle, and D1a pops it in c+4 at the
 earliest. The credit computed in c+4 is the first that can see the position free again. Each position therefore
 serves one grant every four cycles, and one group a cycle needs four positions. The D0 register is one of them,
-which leaves three for the skid buffer. The same count covers a pause. If D1 takes no group from cycle s on, the
-credit computed in s is 0, but the credits driven in s-2, s-1 and s were granted, so three groups arrive after
-the group that waits in D0.
+which leaves three for the skid buffer. The same count covers a pause. If D1a pops no group from cycle s on,
+the credit computed in s is 0, because the groups granted in s-4 to s-1 are reserved. The credits driven in s-2,
+s-1 and s were granted, so three groups arrive after the group that waits in position 0, and the skid buffer
+takes them.
 
 Source classification
 ---------------------
 
-D1 reads the scoreboard for the eight sources of a group, numbered j = 2 * slot + side in program order. A
-source exists if its slot is valid and its valid bit is set. Otherwise it is ready. Each source that exists is
-classified in this order.
+D1a reads the scoreboard for eight sources, numbered j = 2 * slot + side in program order, and registers the
+result. While the relink buffer holds records it reads their registers, and D1b resolves them in the next cycle.
+Otherwise it reads the sources of the group that D1b holds, when D1b does not take that group in this cycle, and
+else those of the group in position 0 of the dispatch queue.
+
+D1b uses a read only if it was made in the previous cycle for the same group or records and outside flush
+recovery. The read misses the scoreboard updates of that cycle, and D1b corrects it for them with the
+scoreboard's own priorities, so that it sees the state that a read in its own cycle would give. The truncation
+walk needs no correction, because no read made in recovery is used.
+
+=====  ==========================================================================================================
+Field  Corrected value, highest priority first
+=====  ==========================================================================================================
+ready  0 if the previous D1b allocated the register as a destination, else 1 if a wakeup lane performed it in the
+       previous cycle, else the read
+fill   the value that the previous D1b wrote for the register, else 0 if the previous D1b allocated it, else the
+       read
+=====  ==========================================================================================================
+
+D1b takes its group when the group's read is fresh, the relink buffer is empty, recovery is not active and the
+free entries are at least the group's valid slots. Each of these comes from a register. A source exists if its
+slot is valid and its valid bit is set. Otherwise it is ready. Each source that exists is classified in this
+order.
 
 #. Intra-group. If an earlier slot of the group writes the source's register (the latest such slot), that slot
-   is the producer. The register's status is none with a fill count of 0, and the source links as in step 4.
-   Such a source is never bypassed.
-#. Ready. The scoreboard shows the register ready.
-#. Late. The register is the register of a wakeup lane granted in W1 in this same cycle. The source neither
-   appends nor takes a CAM entry. Its ready bit is set one cycle later, together with the lane's W2 wakeups, so
-   the consumer is picked no earlier than one woken from the row.
+   is the producer. The register's status is none with a fill count of 0, and the source links as in step 3.
+#. Ready. The corrected read shows the register ready.
 #. Link. With pointer wakeup enabled, the source's bank is ``src[2:0]`` and its row ``src[7:3]``. In each bank
    the oldest linking source wins the bank's write port for its row. Every linking source of the group that
    names the same register merges into that one write and takes slots fill, fill + 1 and so on in program
-   order, where fill is the scoreboard's fill count, or 0 for an intra-group producer. A source whose slot
-   would be 5 or more, or whose bank's port went to another row, needs a CAM entry. With pointer wakeup
-   disabled, every linking source needs a CAM entry.
+   order, where fill is the corrected fill count, or 0 for an intra-group producer. A source whose slot would be
+   5 or more, or whose bank's port went to another row, needs a CAM entry. With pointer wakeup disabled, every
+   linking source needs a CAM entry.
 #. CAM. Sources that need a CAM entry take free entries in program order, lowest index first. A source that
    finds none is written into the relink buffer.
+
+A wakeup lane that performs a register in W1 in the same cycle as D1b is not seen by the classification, and
+the source links as if the register were still waiting. It is caught a cycle later. The entries compare each
+side written in the previous cycle that is not ready against the registers of the previous cycle's lanes, and
+set a matching side ready at the end of the cycle, together with that lane's W2 wakeups. The consumer is
+therefore picked no earlier than one woken from the row. In the same cycle the CAM frees an entry written in
+the previous cycle whose register matches one of those lanes. A pointer that such a source appended stays in the
+row and in its fill count. It does no harm, because the row is not read again before the register is allocated
+as a destination, and the allocation sets the count to 0.
 
 The scoreboard's fill count for a row becomes fill plus the number of sources merged into it, and each pointer
 is ``{entry index[5:0], side}``. One fill value is written a bank a cycle, since each bank appends to one row.
 
-ALU uops are steered to port 0 or 1 in D1 by the policy that bit 1 of MODE selects. Load/store uops go to port 2
+ALU uops are steered to port 0 or 1 in D1b by the policy that bit 1 of MODE selects. Load/store uops go to port 2
 and FP/SIMD uops to port 3.
 
 Scoreboard
@@ -139,17 +172,17 @@ The scoreboard holds, for each of the 256 registers, a ready bit and a 3-bit fil
 of the paper's scheme is derived from them. A ready register is ready, and otherwise a fill count of 0 means
 none, 1 means one and 2 to 5 mean many. Reset sets every register ready with a fill count of 0.
 
-The scoreboard has eight read ports for D1, which read the current state combinationally, and four fill read
-ports for the wakeup lanes in W1. It is updated by the allocations of D1 (four destinations), the fill writes
-of D1 (one a bank), the ready writes of the wakeup lanes (four) and the truncation walk (eight). For one
+The scoreboard has eight read ports for D1a, which read the current state combinationally, and four fill read
+ports for the wakeup lanes in W1. It is updated by the allocations of D1b (four destinations), the fill writes
+of D1b (one a bank), the ready writes of the wakeup lanes (four) and the truncation walk (one a bank). For one
 register in one cycle the updates take this priority.
 
 =========  ====================================================================================================
 Field      Priority, highest first
 =========  ====================================================================================================
-ready      allocation by D1 sets 0, else a wakeup lane sets 1, else the bit keeps its value
-fill       fill write by D1 sets its value, else allocation sets 0, else the walk sets the smaller of the fill
-           count and the smallest walk slot for the register, else the count keeps its value
+ready      allocation by D1b sets 0, else a wakeup lane sets 1, else the bit keeps its value
+fill       fill write by D1b sets its value, else allocation sets 0, else the walk sets the smaller of the fill
+           count and the walk slot for the register, else the count keeps its value
 =========  ====================================================================================================
 
 Pointer table
@@ -214,63 +247,75 @@ of a cancelled append taken from the lane's copy of the write. CAM matches, regi
 their consumers too. The result is a wake vector of ENTRIES bits for each side, and the entries set their ready
 bits at the end of W2.
 
+The registers of each cycle's lanes are kept for one more cycle. D1b corrects its read with them, and the
+entries and the CAM compare against them to catch a source that met its lane in D1b.
+
 Pending completions
 -------------------
 
 Each register has a pending bit. A fresh tag that is not granted a lane sets its register's bit. A preselected
-register that is granted clears its bit, and so does the allocation of the register as a destination in D1,
+register that is granted clears its bit, and so does the allocation of the register as a destination in D1b,
 which wins over a set in the same cycle. A pending bit cannot overflow, because a register has at most one
 completion outstanding.
 
 The preselection for the next cycle is made from the pending bits, leaving out this cycle's preselected
-registers and the destinations of the valid slots in position 0 of the dispatch queue. Each bank offers its
-first two pending registers from its own rotating pointer, which then moves past the last register offered.
-A bank pointer that moves by one bank every cycle takes the first four registers across the banks, at most two
-from a bank. The result is registered.
+registers. Each bank offers its first two pending registers from its own rotating pointer. A bank pointer that
+moves by one bank every cycle takes the first four registers across the banks, at most two from a bank, and the
+result is registered. The pointer of a bank moves past a register only when the preselection takes it, and a
+register that was offered but not taken is offered again.
 
-A tick comes every eight cycles. At each tick a register that is pending, and was also pending at the previous
-tick, is old. The registered signal ``hold_single`` is 1 while any old register is pending. While it is 1 the
-ALU pickers grant no single-cycle uop, which frees the lanes for the waiting completions.
+A preselected register is dropped in W1 if D1b allocated it in either of the two previous cycles. The allocation
+has cleared its pending bit, and the new producer's consumers may already have appended to the row. No other
+register is left out. A destination of a group that D1b has not yet taken stays eligible, because a relink
+pause can keep that group waiting until the register has had its lane.
+
+A tick comes every 32 cycles. At each tick a register that is pending, and was also pending at the previous
+tick, is old, which takes a wait of 33 to 64 cycles. The registered signal ``hold_single`` is 1 while any old
+register is pending. While it is 1 the ALU pickers grant no single-cycle uop, which frees the lanes for the
+waiting completions, and pending registers go ahead of fresh tags.
 
 The wait of a completion is bounded as follows. Let a tag for register r in bank b arrive in cycle X.
 
 #. In X+1 the tag is a fresh candidate. If it gets a lane it is performed in X+1, which is the case whenever
    no lane contention exists. Otherwise the pending bit of r is set at the end of X+1.
-#. The first tick at which r is pending comes by X+9 and the next by X+17, where r is old. ``hold_single`` is
-   1 from X+18 on, for as long as r is pending, and from X+20 on no lane goes to a single-cycle tag and pending
+#. The first tick at which r is pending comes by X+33 and the next by X+65, where r is old. ``hold_single`` is
+   1 from X+66 on, for as long as r is pending, and from X+68 on no lane goes to a single-cycle tag and pending
    registers go ahead of fresh tags.
-#. From X+19 on, the preselection offers at most four registers, at most two a bank, and all of them get lanes
-   in the next cycle.
-#. The bank pointer puts bank b first once in every eight cycles, and then bank b offers its first two pending
-   registers from its own pointer. A register is left out of the preselection only while it is a candidate,
-   which from X+20 on means it is being granted, or while it is a destination in position 0 of the dispatch
-   queue, whose allocation will drop its pending bit.
-#. Bank b has 31 registers besides r, and its pointer passes each of them at most once before it reaches r.
-   Counting from X+19, bank b is first by X+26. At two registers each time, r is offered by the sixteenth
-   time, by X + 26 + 15 * 8 = X+146, and it gets its lane in X+147.
+#. From X+67 on, the preselection offers at most four registers, at most two a bank, and each of them gets a
+   lane in the next cycle or is dropped because its pending bit was cleared.
+#. A pending register is left out of the preselection only while it is a candidate, which from X+68 on means
+   that it is being granted. The bank pointer puts bank b first once in every eight cycles, and the preselection
+   then takes every register, up to two, that bank b offers from its own pointer.
+#. The pointer of bank b moves only past registers that the preselection took. Bank b has 31 registers besides
+   r, and the pointer passes each of them at most once before it reaches r, wherever it stood at X+67. Counting
+   from X+67, bank b is first by X+74. At two registers each time, r is taken by the sixteenth time, by
+   X + 74 + 15 * 8 = X+194, and it gets its lane in X+195.
 
-The bound is stated as 160 cycles from arrival (Essexite-IQ interface, section Uop timing), which leaves a
-margin over the 147 derived above.
+The bound is 200 cycles from arrival (Essexite-IQ interface, section Uop timing), which leaves a margin over the
+195 derived above, and the testbench asserts it. The 32-cycle tick raises it above the 160 cycles that an
+8-cycle tick gave.
 
 Tag CAM and relink buffer
 -------------------------
 
-The CAM has eight entries, each holding a valid bit, an 8-bit tag, an entry index and a side. D1 writes the
+The CAM has eight entries, each holding a valid bit, an 8-bit tag, an entry index and a side. D1b writes the
 entries it allocates. In W1 each valid entry is compared against the registers of the granted lanes, a matching
-entry is freed at the end of W1, and its consumer is woken in W2. An entry is also freed when a flush removes its
-consumer. D1 allocates from the registered free vector, in which an entry freed in one cycle appears in the
-next.
+entry is freed at the end of W1, and its consumer is woken in W2. An entry written in the previous cycle is also
+compared against the previous cycle's lanes and freed on a match (see Source classification). An entry is also
+freed when a flush removes its consumer. D1b allocates from the registered free vector, in which an entry freed
+in one cycle appears in the next.
 
 The relink buffer holds eight records, each a valid bit, an entry index, a side and a register. The decision to
-relink is registered. In the cycle after a source was written into the buffer, D1 takes no group and
-processes the records instead, with a fresh scoreboard read through the same eight ports and the same bypass,
-append and CAM rules, but without the intra-group case. Records that resolve leave the buffer, and D1 repeats
+relink is registered. While the buffer holds records, D1b takes no group. D1a reads the records' registers in
+the cycle after they are written, and D1b resolves them in the cycle after that with the same corrections,
+append and CAM rules, but without the intra-group case. Records that resolve leave the buffer, and D1b repeats
 until it is empty. Keeping the CAM shortage out of the cycle in which it is found keeps the stall fan-out off
-the D1 path.
+the D1b path.
 
 The pause always ends. Because CAM entries go to sources in program order, a source that holds a CAM entry is
 older than all sources in the relink buffer. Its producer is older still and waits on nothing in the buffer,
-and CAM entries keep being freed.
+and CAM entries keep being freed. Hold-back cannot stop that producer for long either, because a pending register
+gets its lane within the bound whatever D1b does, and ``hold_single`` then falls.
 
 Entries, age matrix and pickers
 -------------------------------
@@ -279,34 +324,33 @@ Entries, age matrix and pickers
 Entry field                    Content
 =============================  ===================================================================
 valid                          entry holds a uop
-port[1:0]                      issue port chosen in D1
+port[1:0]                      issue port chosen in D1b
 single                         single-cycle ALU uop
 dst_valid, dst[7:0]            destination, for the lane tag
 rob[7:0]                       reorder-buffer age, for the flush compare
 ready (per side)               source ready
-late (per side)                source bypassed in D1, ready in the next cycle
 link[1:0] (per side)           0 none or ready, 1 pointer, 2 CAM, 3 relink buffer
 slot[2:0] (per side)           pointer slot in the producer's row
 reg[7:0] (per side)            source register, for the walk
 =============================  ===================================================================
 
-For one side of an entry the updates take this priority: a link record or an allocation write, then a late
-source becoming ready, then a W2 wakeup setting ready. The valid bit is set by an allocation and cleared by a
-grant at the end of P or by a flush kill in F+1.
+For one side of an entry a link record or an allocation write wins over a W2 wakeup and over the catch of a
+lane met in D1b, both of which set the side ready. The valid bit is set by an allocation and cleared by a grant
+at the end of P or by a flush kill in F+1.
 
 The age matrix records, for each pair of valid entries, which was dispatched first. An allocated entry is
 younger than every valid entry and than the earlier slots of its group. The request of picker p for an entry
 is valid and port equal to p and both sides ready, and for the ALU pickers also not (``hold_single`` and
-single). The grant is the request with no older requesting entry, at most one a port. The grants are
-registered one-hot for the payload read in W1. For ports 0 and 1, a granted entry that is single-cycle and has
+single). The grant is the request with no older requesting entry, at most one a port. The one-hot grants read
+the payload in the same cycle. For ports 0 and 1, a granted entry that is single-cycle and has
 a destination registers its lane tag, which is its destination and age.
 
 Payload
 -------
 
 The payload is ENTRIES words of 71 flops, the issue window of the paper's section 4.2 built from flops. Each
-entry has its own clock gate, enabled when one of the four D1 write ports writes it. The four read ports are
-AND-OR selections by the one-hot grants and read zero when their port has no grant.
+entry has its own clock gate, enabled when one of the four D1b write ports writes it. The four read ports are
+AND-OR selections by the one-hot grants of P and read zero when their port has no grant.
 
 =========  ==============  =========================
 Bits       Field           Taken from
@@ -326,7 +370,7 @@ Bits       Field           Taken from
 Issue registers
 ---------------
 
-Each port has one set of issue registers behind a clock gate. At the end of W1 a port with a grant loads the
+Each port has one set of issue registers behind a clock gate. At the end of P a port with a grant loads the
 payload word and sets its valid bit, unless a flush kills the uop (see below). A port without a grant clears
 its valid bit and keeps its other fields.
 
@@ -334,28 +378,31 @@ Flush and the truncation walk
 -----------------------------
 
 The flush pins are registered at the end of F as ``flush1``, seen in F+1, and delayed once more as ``flush2``,
-seen in F+2. In F+1 every valid entry younger than ``flush1.rob`` is killed and freed. The dispatch queue kills
-its younger slots, and the relink buffer and the CAM free the records of killed entries. Every killed entry side
-linked by a pointer is entered into the walk vector.
+seen in F+2. In F+1 every valid entry younger than ``flush1.rob`` is killed and freed. The dispatch queue and the
+D1b register kill their younger slots, and the relink buffer and the CAM free the records of killed entries.
+Every killed entry side linked by a pointer is entered into the walk vector.
 
-From F+2 the walk visits up to eight entry sides a cycle, both sides of the lowest four entries that have a
-pointer-linked side in the vector. For each it sets the fill count of the side's register to the smaller of the
-count and the side's slot. The walk takes at most ENTRIES / 4 cycles, rounded up. Recovery lasts from F+1 while
-``flush1`` is valid or the walk is busy, and during it D1 takes no group and no relink and the credits are 0.
-The groups granted before the flush wait in the skid buffer.
+From F+2 the walk writes at most one row a bank a cycle. For each bank it takes one side of the vector whose
+register lies in that bank, the lowest entry first and side 0 before side 1, and sets the fill count of that
+register to the smaller of the count and the side's slot. Up to eight sides are walked a cycle, one a bank. The
+walk lasts as many cycles as the largest number of such sides in one bank, at most 2 * ENTRIES (64) when every
+removed source waits on registers of one bank. Recovery lasts from F+1 while ``flush1`` is valid or the walk is
+busy, and during it D1b takes no group and no relink and the credits are 0. The groups granted before the flush
+wait in the skid buffer.
 
-In W1, a granted uop younger than ``flush1.rob`` (when ``flush1`` is valid) or ``flush2.rob`` (when ``flush2`` is
-valid) is not loaded into its issue register, and a single-cycle lane tag is dropped by the same rule. Uops
-picked in F or F+1 are caught this way, and from F+2 on the killed entries can no longer be picked.
+In P, a granted uop younger than ``flush1.rob`` (when ``flush1`` is valid) is not loaded into its issue register.
+A uop picked in F is loaded before the flush is seen and appears on ``iss_*`` in F+1, where the execution units
+discard it. From F+2 on the killed entries can no longer be picked. In W1 a single-cycle lane tag is dropped when
+its uop is younger than a valid ``flush1.rob`` or ``flush2.rob``, which covers the grants of F and F+1.
 
 The walk relies on the pointers of removed consumers lying at the tail of each row, after every pointer of a
 surviving consumer. Then the smallest slot among the removed pointers of a row is the number of surviving ones,
 and the order in which the walk visits them does not matter. The argument is as follows.
 
-* D1 takes groups in program order and merges the sources of one group into a row in program order.
+* D1b takes groups in program order and merges the sources of one group into a row in program order.
 * No group is taken while the relink buffer holds records, so a relinked source appends before any younger
   group.
-* Within a group, the sources naming one register share their fate in D1. If the oldest of them misses the row
+* Within a group, the sources naming one register share their fate in D1b. If the oldest of them misses the row
   because the row is full or the bank's port went to another row, the younger ones miss it too. CAM entries go
   in program order, and the younger ones also go to the relink buffer when the older one does. A younger source
   therefore cannot append ahead of an older source of its own group.
@@ -379,23 +426,26 @@ acknowledge.
 
 The core side holds MODE and the three counters. The counters take their events from D1: sources written into
 the relink buffer, sources that took a CAM entry, and cycles in which the dispatch queue held a group that D1
-did not take. A clearing write wins over an event in the same cycle.
+did not take. The events are registered and added in the next cycle. A clearing write wins over the addition in
+its own cycle, so it drops the events of the cycle before it.
 
 Latency
 =======
 
 The port-level rules are stated in Essexite-IQ interface, section Uop timing. They follow from the pipeline.
-A uop presented in A is written in D1 in A+1 and can be picked in A+2, read in W1 in A+3 and driven in A+4. A
-single-cycle producer picked in G drives its lane in W1 in G+1, the consumers' ready bits are set at the end of
-W2 in G+2, and a consumer is picked in G+3. A tag arriving in X is registered, takes a lane in W1 in X+1, and
-its consumers are picked in X+3 at the earliest. A source that meets its producer's lane in D1, or an append
-that meets it in D2, keeps the same timing through the late bypass and the cancelled write.
+A uop presented in A is read in D1a in A+1 and written in D1b in A+2. It can be picked in A+3, when its payload
+is read into the issue register, and it is driven in A+4. A single-cycle producer picked in G is driven in G+1
+and drives its lane in W1 in G+1. The consumers' ready bits are set at the end of W2 in G+2, and a consumer is
+picked in G+3 and driven in G+4. A tag arriving in X is registered and takes a lane in W1 in X+1, and its
+consumers are picked in X+3 at the earliest and driven in X+4. A lane in the cycle of the read in D1a is taken
+in by the correction in D1b. A source that meets its producer's lane in D1b keeps the same timing through the
+catch a cycle later, and an append that meets it in D2 through the cancelled write.
 
 Each exception to these figures has one cause.
 
 * An older ready uop of the same port wins the pick.
-* The group waits in the dispatch queue, because an older group is there or D1 is paused for relink or for
-  flush recovery.
+* The group waits, because an older group is ahead of it, D1b is paused for relink or for flush recovery, or
+  fewer entries are free than the group has valid slots.
 * A source that waits in the relink buffer is ready only once its record resolves.
 * While ``hold_single`` is 1 the ALU pickers grant no single-cycle uop. A single-cycle consumer then waits
   beyond the three cycles.
@@ -426,10 +476,12 @@ request is high, to avoid a short acknowledge pulse on the ``reg_clk`` side. It 
 asserted. An access acknowledged before the reset is undone by it, and a request still waiting is served after
 it. The ``reg_clk`` side is not affected.
 
-``reg_rst_n`` resets the ``reg_clk`` side only: its request register and held buses, and ``reg_ack``. A transfer
-that it had already started is still made in the core. The core side sees the synchronized request fall and
-lowers its acknowledge, and the ``reg_clk`` side starts no new transfer until the synchronized acknowledge is
-low. A stale acknowledge is therefore not taken as an answer. The core keeps dispatching and issuing throughout.
+``reg_rst_n`` resets the ``reg_clk`` side only: its request register and held buses, and ``reg_ack``, which is 0
+from the first cycle of the reset. A transfer that it had already started is made in the core only if the
+synchronized request reached the core before the reset cleared it. The core side sees the synchronized request
+fall and lowers its acknowledge, and the ``reg_clk`` side starts no new transfer until the synchronized
+acknowledge is low. A stale acknowledge is therefore not taken as an answer. The core keeps dispatching and
+issuing throughout.
 
 Mode changes
 ------------
@@ -437,7 +489,7 @@ Mode changes
 A write to MODE takes effect in the core in the cycle after the write is made. Clearing the pointer wakeup enable
 makes each linking source take a CAM entry or the relink buffer. Pointers already in the rows are still
 performed, and fill counts stay valid, which allows the bit to be set again at any time. Changing the steering
-policy applies to the groups that D1 takes from then on. The alternation does not advance while the slot policy
+policy applies to the groups that D1b takes from then on. The alternation does not advance while the slot policy
 is selected. The counter freeze stops counting and leaves clearing writes working.
 
 Clocking, scan and clock gating
@@ -474,10 +526,12 @@ netlist and one chain order.
 Timing is signed off at SS, 0.63 V and 100 C with 5% OCV, and hold also at FF. SLVT cells are at most 25% of
 the cells. The port budgets are given in Essexite-IQ interface.
 
-W1 and D1 are the paths at risk. W1 starts from flops, namely the lane tags and grants registered in P, the
-preselected pending registers and the registered fresh tags. D1 carries the scoreboard read, the bypass compare
-and the classification. If D1 does not close, it is split in two and the payload is read in P straight from the
-grant, which keeps the four cycles from arrival to issue.
+W1 and D1 are the paths at risk. W1 starts from flops, namely the lane tags registered in P, the preselected
+pending registers and the registered fresh tags. On the trial netlist D1 measured 1.05 to 1.15 ns before wires
+against the 1.067 ns period, with the compare against the same-cycle lanes in series after the scoreboard read.
+D1 is therefore split into D1a and D1b, the source that meets its lane in D1b is caught a cycle later, and the
+payload is read in P straight from the grant, which keeps the four cycles from arrival to issue. The placed
+timing of the trial netlist is recorded in runs/.
 
 Floorplan
 =========
@@ -546,8 +600,9 @@ whole limit, measured from the M8 pins.
 Size
 ====
 
-The table gives the expected cell counts at 40 entries. ENTRIES is set from the first synthesis count, which is
-recorded in runs/.
+The table gives the cell counts that the plan expected at 40 entries. The first synthesis at 40 entries gave
+about 94,000 cells against these 50,000, a count recorded in runs/. ENTRIES is therefore 32, the smallest size
+accepted, and it is the default of ``essexite_iq``.
 
 ==============================  =================
 Unit                            Cells
@@ -568,7 +623,7 @@ buffers at two or three a pin.
 Departures from Essexite-IQ architecture
 ========================================
 
-Four decisions differ from Essexite-IQ architecture (section Units).
+Seven decisions differ from Essexite-IQ architecture (sections Interfaces and Units).
 
 .. list-table::
    :header-rows: 1
@@ -587,6 +642,19 @@ Four decisions differ from Essexite-IQ architecture (section Units).
    * - The status is stored as a ready bit and the fill count.
      - None, one and many follow from the fill count. Status and count cannot disagree, and a register needs
        four bits instead of five.
+   * - A source whose register is performed by a lane in the same cycle is classified as waiting and may append
+       or take a CAM entry. The entries and the CAM catch it a cycle later, and its ready bit is set with the
+       lane's W2 wakeups as before.
+     - The lane compare left D1, which measured 1.05 to 1.15 ns before wires with it in series, and the W1
+       lane registers no longer drive the dispatch logic.
+   * - Credits reserve a place for a group but no entries. D1b waits while fewer entries are free than the
+       group has valid slots.
+     - The credit path from the free-entry count and the count of freed entries failed by about 250 ps after
+       placement of the trial netlist. The free vector that D1b counts is a register.
+   * - The truncation walk writes one row a bank a cycle, still up to eight sources a cycle.
+     - Eight walk ports that could write any of the 256 fill counts took about 8,500 cells of the
+       scoreboard in trial synthesis. A walk write now addresses a row of its own bank, as the fill writes of
+       D1b do. The walk can then take up to 2 * ENTRIES cycles when the removed sources wait on one bank.
 
 Verification
 ============
@@ -607,11 +675,12 @@ latency rules hold with their exceptions. Each run is chosen by a plusarg.
        producer, so that pointers, merges, CAM entries and full rows all occur. It reports the issue and
        dispatch rates over its steady state (goal 3.9 a cycle each) and gives the activity for power.
    * - ``test=latency``
-     - Consumers in D1 in every cycle from two before to two after their producer's W1, for single-cycle
+     - Consumers in D1b in every cycle from two before to two after their producer's W1, for single-cycle
        producers and for tags, with the earliest pick asserted.
    * - ``test=flush``
      - Flushes at every stage, with groups arriving in each of the three cycles after a flush and appending
-       to rows that the walk truncates.
+       to rows that the walk truncates. Producers removed before they issue, with a tag in the flush cycle,
+       and their registers used again after the recovery.
    * - ``test=cam_full``
      - Full CAM and relink pauses.
    * - ``test=skid``
@@ -620,7 +689,7 @@ latency rules hold with their exceptions. Each run is chosen by a plusarg.
      - Full rows and rows reused after their first consumers.
    * - ``test=pending_bank``
      - All four completion inputs aimed at one bank while both ALU ports issue single-cycle uops into it,
-       with the 160-cycle bound asserted.
+       with the 200-cycle bound asserted.
    * - ``test=dead_load``
      - A load whose value has no consumer, its tag starved and its register allocated again.
    * - ``test=reset_core``
