@@ -21,6 +21,14 @@ pnr_check = ! grep -E '\[(WARNING ($(pnr_messages))|ERROR [A-Z]+-[0-9]+)\]|uncon
 # $(call sim,TOP,FILE_LIST,PLUSARGS,LOG): a four-state simulation, failing on $$error or an assertion
 sim = $(POPPY) sim --top $(1) -f $(2) --threads $(THREADS) $(3) </dev/null >$(4) 2>&1 || $(call show_log,$(4))
 
+# $(call sim_run,TOP,FILE_LIST,PLUSARGS,LOG): the same simulation, whose exit code alone tells, for runs that must fail
+sim_run = $(POPPY) sim --top $(1) -f $(2) --threads $(THREADS) $(3) </dev/null >$(4) 2>&1
+
+# $(call gate_sim,TOP,FILE_LIST,LOG): a four-state simulation of a netlist on the kit's cell models, with their
+# timing paths and checks off
+gate_sim_run = $(POPPY) sim --top $(1) -f $(2) --threads $(THREADS) -nospecify </dev/null >$(3) 2>&1
+gate_sim = $(call gate_sim_run,$(1),$(2),$(3)) || $(call show_log,$(3))
+
 # $(call verilate,TOP,FILE_LIST,FOLDER,LOG): the bench built as sign-off builds it
 verilate = $(VERILATOR) --binary --timing -Wno-fatal -Wno-lint -Wno-style --top-module $(1) -f $(2) \
 	--Mdir $(3) -o $(1) -j $(THREADS) </dev/null >$(4) 2>&1 || $(call show_log,$(4))
@@ -48,3 +56,6 @@ tool_commands = $(GATESYN) $(LAYPNR) $(EQCHECK) $(POPPY) $(VERILATOR) openroad s
 .PHONY: check-tools
 check-tools:
 	@for tool in $(tool_commands); do command -v $$tool >/dev/null || { echo "$$tool is not installed"; exit 1; }; done
+
+# the tree builder spends skew on timing unless bounded
+export CTS_ARGS ?= -max_skew 30
