@@ -97,3 +97,79 @@ check-floorplan: $(DETAIL_PLACED_DEF)
 check-floorplan-fails: $(GLOBAL_PLACED_DEF)
 	! $(PYTHON) scripts/check_floorplan.py --pin-order tests/cases/pin_order_swapped.csv >$(BUILD_DIR)/check_floorplan_fails.log
 	grep '^FAIL pin sides and order' $(BUILD_DIR)/check_floorplan_fails.log
+
+# layout of $(REV) from the clock tree to the routed database, GDS and the reports that sign-off reads
+FINAL_LAYOUT_DEF := $(BUILD_DIR)/final.def
+FINAL_LAYOUT_GDS := $(BUILD_DIR)/final.gds
+FINAL_PICTURE := $(BUILD_DIR)/final_picture/layout.png
+CLOCK_SKEW_REPORTS := $(foreach corner,slow fast,$(BUILD_DIR)/final_clock_skew_$(corner).rpt)
+
+$(call stage_stamp,cts): FORCE
+	@$(PYTHON) scripts/stamp.py $@ --text $(REV) flow/cts.tcl flow/report.tcl flow/settings.tcl $(SDC_FUNC)
+
+$(call stage_stamp,hold): FORCE
+	@$(PYTHON) scripts/stamp.py $@ --text $(REV) flow/hold.tcl flow/report.tcl flow/settings.tcl $(SDC_FUNC)
+
+$(call stage_stamp,route): FORCE
+	@$(PYTHON) scripts/stamp.py $@ --text $(REV) flow/route.tcl flow/report.tcl flow/settings.tcl $(SDC_FUNC)
+
+$(call stage_stamp,finish): FORCE
+	@$(PYTHON) scripts/stamp.py $@ --text $(REV) flow/finish.tcl flow/report.tcl flow/settings.tcl $(SDC_FUNC)
+
+$(call stage_stamp,gds): FORCE
+	@$(PYTHON) scripts/stamp.py $@ --text $(REV) scripts/merge_gds.py
+
+$(call stage_stamp,clock_skew): FORCE
+	@$(PYTHON) scripts/stamp.py $@ --text $(REV) scripts/clock_skew.tcl flow/settings.tcl $(SDC_FUNC)
+
+$(BUILD_DIR)/cts.odb $(BUILD_DIR)/cts.def &: $(BUILD_DIR)/detail_place.odb $(call stage_stamp,cts)
+	$(call pnr,flow/cts.tcl,$(call stage_log,cts))
+	$(call pnr_check,$(call stage_log,cts))
+	cat $(BUILD_DIR)/cts.rpt
+
+$(BUILD_DIR)/hold.odb $(BUILD_DIR)/hold.def &: $(BUILD_DIR)/cts.odb $(call stage_stamp,hold)
+	$(call pnr,flow/hold.tcl,$(call stage_log,hold))
+	$(call pnr_check,$(call stage_log,hold))
+	cat $(BUILD_DIR)/hold.rpt
+
+$(BUILD_DIR)/route.odb $(BUILD_DIR)/route.def &: $(BUILD_DIR)/hold.odb $(call stage_stamp,route)
+	$(call pnr,flow/route.tcl,$(call stage_log,route))
+	$(call pnr_check,$(call stage_log,route))
+	cat $(BUILD_DIR)/global_route.rpt $(BUILD_DIR)/route.rpt
+
+$(BUILD_DIR)/final.odb $(BUILD_DIR)/final.def $(BUILD_DIR)/final.v $(BUILD_DIR)/final.spef &: \
+		$(BUILD_DIR)/route.odb $(call stage_stamp,finish)
+	$(call pnr,flow/finish.tcl,$(call stage_log,finish))
+	$(call pnr_check,$(call stage_log,finish))
+	cat $(BUILD_DIR)/final.rpt
+
+# GDS: the cells' own layouts merged into the routed DEF; the pointer table macro has no layout and stays an
+# empty cell, which sign-off takes as a black box
+GDS_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+	$(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(PLATFORM_DIR)/lef/fakeregfile_32x46.lef
+GDS_CELLS := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+GDS_EMPTY := fakeregfile_.*
+
+$(FINAL_LAYOUT_GDS): $(FINAL_LAYOUT_DEF) $(call stage_stamp,gds)
+	klayout -zz -r scripts/merge_gds.py -rd def_file=$< -rd out_file=$@ -rd top=$(TOP) \
+		-rd tech_file=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd lef_files='$(GDS_LEFS)' -rd gds_files='$(GDS_CELLS)' \
+		-rd allow_empty='$(GDS_EMPTY)' </dev/null >$(BUILD_DIR)/gds.log 2>&1 || $(call show_log,$(BUILD_DIR)/gds.log)
+	tail -n 2 $(BUILD_DIR)/gds.log
+
+# clock latency at every register and macro clock pin, one corner a session
+$(CLOCK_SKEW_REPORTS) &: $(BUILD_DIR)/final.odb $(BUILD_DIR)/final.spef $(call stage_stamp,clock_skew)
+	for corner in slow fast; do \
+		SKEW_CORNER=$$corner $(call pnr,scripts/clock_skew.tcl,$(BUILD_DIR)/clock_skew_$$corner.log); \
+	done
+	head -n 9 $(CLOCK_SKEW_REPORTS)
+
+# picture of the routed design
+# the picture script reads detail_place.def in its build folder, so a folder of its own links the final DEF
+# under that name
+$(FINAL_PICTURE): $(FINAL_LAYOUT_DEF) flow/picture.tcl
+	@mkdir -p $(@D)
+	ln -sf ../final.def $(@D)/detail_place.def
+	BUILD_DIR=$(@D) QT_QPA_PLATFORM=offscreen openroad -exit -no_splash -threads $(THREADS) flow/picture.tcl \
+		</dev/null >$(@D)/picture.log 2>&1 || $(call show_log,$(@D)/picture.log)
+
+LAYOUT_RESULTS := $(FINAL_LAYOUT_DEF) $(FINAL_LAYOUT_GDS) $(CLOCK_SKEW_REPORTS) $(FINAL_PICTURE)

@@ -13,12 +13,16 @@ set macro_liberty $platform_dir/lib/NLDM/fakeregfile_32x46.lib
 set macro_master fakeregfile_32x46
 set cell_lefs {}
 set liberty_files {}
+set fast_liberty_files {}
 foreach vt {R L SL} {
   lappend cell_lefs $platform_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
   foreach group {AO INVBUF OA SEQ SIMPLE} {
     lappend liberty_files {*}[glob $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${vt}VT_SS_nldm_*.lib*]
+    # the kit has two releases of one fast library: the older matches the slow ones
+    lappend fast_liberty_files [lindex [lsort [glob $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${vt}VT_FF_nldm_*.lib*]] 0]
   }
 }
+set extraction_rules $platform_dir/rcx_patterns.rules
 # scan flops come only from the swap and clock gates only from the RTL, so repairs may not add either
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DFFASRHQN*}
 set tap_master TAPCELL_ASAP7_75t_R
@@ -37,9 +41,9 @@ set routing_tracks {
 
 # outline
 # strip keeps the width and 42/47 of the base rows, cut from the north, for 47% instead of 42%
-set core_sites 4960
-set core_rows(base) 550
-set core_rows(strip) 491
+set core_sites 4464
+set core_rows(base) 496
+set core_rows(strip) 443
 set core_margin 1.08
 set core_width [expr {$core_sites * $site_width}]
 set core_height [expr {$core_rows($revision) * $row_height}]
@@ -71,7 +75,7 @@ set pin_length 0.27
 # is half the gap between the rows, so no cell row is left in that gap
 set macro_bank_channel 12.96
 set macro_bank_gap 2.16
-set macro_rows_y 91.68
+set macro_rows_y 80.64
 set macro_row_gap 4.32
 set macro_halo_x 1.08
 set macro_halo_y 2.16
@@ -95,6 +99,37 @@ set scan_sync_first_stage {*sync*meta*}
 set scan_late_clock reg_clk
 set scan_late_chain 7
 
+# clock tree
+# the trunk runs from the clk pin to the registers' centre in the middle band, with a buffer every
+# clock_trunk_step um; the macros join the tree after it is built, each behind a buffer of its own
+set clock_trunk_buffer BUFx12f_ASAP7_75t_L
+set clock_trunk_step 40
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_tree_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_macro_buffer BUFx16f_ASAP7_75t_L
+set clock_wire_layer M5
+set clock_routing_layers M4-M7
+# sign-off holds clock pins to 60 ps at the typical corner; the tree is held to that at the slow one
+set clock_max_slew 60
+
+# hold
+# the margin covers the gap between the placement estimate and extracted wires at the fast corner
+set hold_margin 15
+set hold_delay_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+
+# routing
+# M4 and M6 keep their full capacity: with any reserve there, one gcell edge at the pin side of a macro
+# is left over capacity by a track
+set global_route_adjustment {M2 0.25 M3 0.2 M4 0.0 M5 0.15 M6 0.0 M7 0.1}
+set detail_route_iterations 64
+
+# finish
+# each threshold has fillers of its own, since a gap takes the implant of the cells beside it
+set filler_masters {}
+foreach vt {R L SL} {
+  lappend filler_masters FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+}
+
 # a stage's database with the slow corner's views, the functional constraints and the wire model
 proc read_stage {stage} {
   global liberty_files macro_liberty build_dir platform_dir dont_use_cells routing_layers
@@ -107,4 +142,31 @@ proc read_stage {stage} {
   source $platform_dir/setRC.tcl
   set_dont_use $dont_use_cells
   set_routing_layers -signal $routing_layers -clock $routing_layers
+}
+
+# a stage's database with the slow and fast views, the functional constraints, and the clock wires on M5;
+# from the clock tree on, the constraints take the port budgets from the built tree
+proc read_stage_corners {stage {clock_tree_built 1}} {
+  global liberty_files fast_liberty_files macro_liberty build_dir platform_dir dont_use_cells routing_layers \
+    clock_routing_layers clock_wire_layer
+  define_corners slow fast
+  foreach corner {slow fast} files [list $liberty_files $fast_liberty_files] {
+    foreach liberty $files {
+      read_liberty -corner $corner $liberty
+    }
+    read_liberty -corner $corner $macro_liberty
+  }
+  read_db $build_dir/$stage.odb
+  read_constraints $clock_tree_built
+  source $platform_dir/setRC.tcl
+  set_wire_rc -clock -layer $clock_wire_layer
+  set_dont_use $dont_use_cells
+  set_routing_layers -signal $routing_layers -clock $clock_routing_layers
+}
+
+proc read_constraints {clock_tree_built} {
+  global clock_max_slew
+  set ::clock_tree_built $clock_tree_built
+  read_sdc $::env(SDC_FUNC)
+  set_max_transition -clock_path $clock_max_slew [all_clocks]
 }
