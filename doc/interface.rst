@@ -158,8 +158,9 @@ The block accepts every slot that a credit allowed and never drops one.
 
 The credit is 0 after a core reset (see Core reset), during flush recovery, during a relink pause, and while four
 granted groups are waiting in the block's dispatch queue or on their way to it. Otherwise it is 4. A group
-stops counting when the block takes it from the dispatch queue, and a group without a valid slot, or whose
-slots a flush removes, takes no place. The credit reserves no entries. A group that finds fewer free
+stops counting when the block takes it from the dispatch queue, and a group whose slots a flush removes takes
+no place. A grant that rename leaves unused, or uses for a group without a valid slot, counts until the end of
+the cycle in which its group was due, so the credit driven in the next cycle can still be 0 because of it. The credit reserves no entries. A group that finds fewer free
 entries than it has valid slots waits until enough uops have issued, and the groups behind it hold the credit
 at 0 once four of them are waiting or on their way.
 

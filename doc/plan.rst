@@ -97,8 +97,9 @@ group, which the credits do not count.
 The credits count groups and reserve no entries. The reservation count is the number of groups granted and not
 yet popped by D1a, either on their way over the pins or waiting in positions 0 to 3. The credit computed in
 cycle t and driven in t+1 is 0 in reset, in flush recovery, in a relink pause or when four groups are reserved,
-and 4 otherwise. A group without a valid slot releases its reservation when it arrives, and a group whose slots
-a flush removes releases its position as well. D1b takes a group only when the free entries, counted from the
+and 4 otherwise. A grant that arrives without a valid slot keeps its reservation to the end of the cycle in which
+it was due, since the credit logic counts the grant of t-2 without looking at the pins, and a group whose slots
+a flush removes releases its position. D1b takes a group only when the free entries, counted from the
 registered free vector, are at least its valid slots, and otherwise holds it. The pops then stop, the queue
 fills, and the credit falls to 0 once four groups are reserved.
 

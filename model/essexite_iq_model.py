@@ -3,11 +3,15 @@ from dataclasses import dataclass, field
 ALU = 0
 LS = 1
 FP = 2
+ENTRIES = 32
 REGISTERS = 256
+BANKS = 8
 ROW_SLOTS = 5
 CAM_ENTRIES = 8
 RELINK_RECORDS = 8
 GROUP_SLOTS = 4
+QUEUE_POSITIONS = 4
+CREDIT = 4
 LANES = 4
 BANK_LANES = 2
 MODE_RESET = 0x1
@@ -57,19 +61,20 @@ class Uop:
 
     @property
     def issue(self):
-        return None if self.pick is None else self.pick + 2
+        return None if self.pick is None else self.pick + 1
 
+    # cycle of the wakeup lane (W1) that performs the destination
     @property
     def lane(self):
         if self.dst is None:
             return None
         if self.cls == ALU and self.single:
-            return None if self.pick is None else self.pick + 1
+            return None if self.pick is None or self.removed else self.pick + 1
         return None if self.tag is None else self.tag + 1
 
     @property
     def exact(self):
-        return self.written is not None and not self.relinked and not self.waited
+        return self.written is not None and not self.relinked and not self.waited and not self.removed
 
     def tag_input(self):
         if self.dst is None or (self.cls == ALU and self.single):
@@ -90,10 +95,18 @@ class Access:
     mask: int = 0xFFFFFFFF
 
 
+@dataclass
+class CamEntry:
+    register: int
+    producer: Uop | None
+    consumer: Uop
+    written: int
+
+
 class IssueQueueModel:
     """Port-level behaviour of the issue queue, one clock cycle at a time."""
 
-    def __init__(self, entries=40, strict_lanes=True):
+    def __init__(self, entries=ENTRIES, strict_lanes=True):
         self.entries = entries
         self.strict_lanes = strict_lanes
         self.cycle = 0
@@ -104,20 +117,25 @@ class IssueQueueModel:
         self.groups = {}
         self.accesses = {}
         self.queue = []
+        self.d1b = None
+        self.d1b_fresh = False
+        self.relink_read = False
         self.held = []
         self.uops = []
         self.producer = [None] * REGISTERS
         self.fill = [0] * REGISTERS
         self.cam = []
         self.relink = []
-        self.relink_active = False
+        self.relink_pause_now = False
         self.counters = {OVERFLOW: 0, CONFLICT: 0, STALL: 0}
+        self.events = {}
         self.clear_cycle = {}
-        self.tag_busy = {}
+        self.tag_queue = {}
         self.lanes = {}
-        self.credit = {}
+        self.credit = {-1: CREDIT, 0: CREDIT}
         self.flushes = {}
-        self.recovery_until = -1
+        self.walk = [0] * BANKS
+        self.recovering = set()
         self.d1_took = set()
         self.walks = {}
 
@@ -144,7 +162,7 @@ class IssueQueueModel:
     def flush(self, cycle, rob):
         self.flushes[cycle] = rob
 
-    # flush pins of cycle - 1, seen in cycle
+    # flush pins of cycle - 1, seen in cycle (F+1)
     def _flush(self, cycle, rob):
         killed = [u for u in self.held if younger(u.rob, rob)]
         for u in killed:
@@ -155,39 +173,52 @@ class IssueQueueModel:
                 uops.remove(u)
                 u.removed = True
         self.queue = [(a, g) for a, g in self.queue if g]
-        self.cam = [e for e in self.cam if not (e[2].removed)]
+        if self.d1b is not None:
+            for u in [u for u in self.d1b[1] if younger(u.rob, rob)]:
+                self.d1b[1].remove(u)
+                u.removed = True
+            if not self.d1b[1]:
+                self.d1b = None
+        self.cam = [e for e in self.cam if not e.consumer.removed]
         self.relink = [r for r in self.relink if not r[0].removed]
 
-        # picked in cycle - 1 or cycle - 2 but not yet on iss_*, or issued with a tag still to come
+        # picked in F: on iss_* in F+1, but its lane and its tag are dropped
         for u in self.uops:
             if u.pick is None or u.removed or not younger(u.rob, rob):
                 continue
-            if u.pick >= cycle - 1:
-                u.removed = True
+            if u.pick == cycle - 1:
                 if u.cls == ALU and u.single and u.dst is not None:
                     self.lanes[u.pick + 1].remove(u.dst)
-                u.pick = None
-            elif u.tag is not None and u.tag >= cycle:
-                self.lanes[u.tag + 1].remove(u.dst)
-                u.tag = None
                 u.removed = True
+            elif u.tag is None and u.tag_input() is not None:
+                u.removed = True
+        for waiting in self.tag_queue.values():
+            waiting[:] = [item for item in waiting if not item[2].removed]
 
-        # truncation walk over killed entries with a pointer-linked side, four entries a cycle
-        walked = [u for u in killed if any(u.pointer)]
-        for u in walked:
+        # truncation walk: one side a bank a cycle from F+2
+        added = [0] * BANKS
+        for u in killed:
             for side in range(2):
                 if u.pointer[side] is not None:
                     register, slot = u.pointer[side]
                     self.fill[register] = min(self.fill[register], slot)
-        length = (len(walked) + 3) // 4
-        self.walks[cycle - 1] = length
-        self.recovery_until = max(self.recovery_until, cycle + length)
+                    added[register & 7] += 1
+        for bank in range(BANKS):
+            self.walk[bank] += added[bank]
+        self.walks[cycle - 1] = max(self.walk)
 
     # register port
-    def _count(self, counter, amount):
-        if amount == 0 or self.mode & 0x4 or self.clear_cycle.get(counter) == self.cycle:
-            return
-        self.counters[counter] = min(COUNTER_MAX, self.counters[counter] + amount)
+    def _event(self, counter, amount):
+        if amount:
+            events = self.events.setdefault(self.cycle, {})
+            events[counter] = events.get(counter, 0) + amount
+
+    # events of the previous cycle are added now, unless this cycle clears the counter
+    def _count(self):
+        for counter, amount in self.events.get(self.cycle - 1, {}).items():
+            if self.mode & 0x4 or self.clear_cycle.get(counter) == self.cycle:
+                continue
+            self.counters[counter] = min(COUNTER_MAX, self.counters[counter] + amount)
 
     def _register_access(self, access):
         if access.write:
@@ -204,7 +235,7 @@ class IssueQueueModel:
         else:
             access.result = 0
 
-    # source classification in D1 or in a relink cycle
+    # source classification in D1b or in a relink cycle; a lane in this same cycle is not seen
     def _classify(self, producer, cycle, intra):
         if producer is None:
             return "ready"
@@ -217,62 +248,66 @@ class IssueQueueModel:
             return "late"
         return "link"
 
+    def _cam_free(self, entry, cycle):
+        lane = entry.producer.lane if entry.producer is not None else None
+        if lane is None:
+            return False
+        if lane == entry.written:
+            return lane + 2 <= cycle
+        return lane + 1 <= cycle
+
     def _link(self, records, cycle):
-        # records: (uop, side, register, producer, intra) in program order
+        # records: (uop, side, register, producer, intra, late) in program order
         pointer = self.mode & 0x1
         owner = {}
         merged = {}
         base = {}
         needs_cam = []
-        for u, side, register, producer, intra in records:
+        for u, side, register, producer, intra, late in records:
             if not pointer:
-                needs_cam.append((u, side, register, producer))
+                needs_cam.append((u, side, register, producer, late))
                 continue
             bank = register & 7
             owner.setdefault(bank, register)
             if owner[bank] != register:
-                needs_cam.append((u, side, register, producer))
+                needs_cam.append((u, side, register, producer, late))
                 continue
             base.setdefault(register, 0 if intra else self.fill[register])
             index = base[register] + merged.get(register, 0)
             if index >= ROW_SLOTS:
-                needs_cam.append((u, side, register, producer))
+                needs_cam.append((u, side, register, producer, late))
                 continue
             u.pointer[side] = (register, index)
             merged[register] = merged.get(register, 0) + 1
-            u.source_pick[side] = ("lane", producer)
+            u.source_pick[side] = ("at", cycle + 2) if late else ("lane", producer)
         for register, count in merged.items():
             self.fill[register] = base[register] + count
         left = []
-        free = [e for e in self.cam if e[1] is not None and e[1].lane is not None and e[1].lane + 1 <= cycle]
-        for entry in free:
-            self.cam.remove(entry)
-        for u, side, register, producer in needs_cam:
+        self.cam = [e for e in self.cam if not self._cam_free(e, cycle)]
+        for u, side, register, producer, late in needs_cam:
             if len(self.cam) < CAM_ENTRIES:
-                self.cam.append((register, producer, u))
-                self._count(CONFLICT, 1)
-                u.source_pick[side] = ("lane", producer)
+                self.cam.append(CamEntry(register, producer, u, cycle))
+                self._event(CONFLICT, 1)
+                u.source_pick[side] = ("at", cycle + 2) if late else ("lane", producer)
             else:
-                left.append((u, side, register, producer))
+                left.append((u, side, register, producer, late))
         return left
 
-    def _d1(self, cycle):
-        if cycle <= self.recovery_until:
-            return
-        if self.relink:
-            self._relink_cycle(cycle)
-            if self.queue and self.queue[0][0] <= cycle - 1:
-                self._count(STALL, 1)
-            return
-        if not self.queue or self.queue[0][0] > cycle - 1:
-            return
-        arrival, uops = self.queue.pop(0)
-        if len(self.held) + len(uops) > self.entries:
-            raise ModelError(f"queue full in cycle {cycle}")
+    def _to_relink(self, left, cycle):
+        for u, side, register, producer, late in left:
+            if len(self.relink) >= RELINK_RECORDS:
+                raise ModelError("relink buffer full")
+            u.relinked = True
+            u.source_pick[side] = ("at", cycle + 2) if late else None
+            self.relink.append((u, side, register, producer))
+            self._event(OVERFLOW, 1)
 
-        # a group delayed by anything but flush recovery or the groups ahead of it has no exact cycle
-        for c in range(arrival + 1, cycle):
-            if c > self.recovery_until and c not in self.d1_took:
+    def _take(self, cycle):
+        arrival, uops = self.d1b
+        self.d1b = None
+        explained = self.d1_took | self.recovering | {c + 1 for c in self.recovering}
+        for c in range(arrival + 2, cycle):
+            if c not in explained:
                 for u in uops:
                     u.waited = True
         self.d1_took.add(cycle)
@@ -297,40 +332,58 @@ class IssueQueueModel:
                 kind = self._classify(producer, cycle, intra)
                 if kind == "ready":
                     u.source_pick[side] = ("at", cycle + 1)
-                elif kind == "late":
-                    u.source_pick[side] = ("at", cycle + 2)
                 else:
-                    links.append((u, side, register, producer, intra))
+                    links.append((u, side, register, producer, intra, kind == "late"))
             u.written = cycle
         for u in uops:
             if u.dst is not None:
                 self.fill[u.dst] = 0
         left = self._link(links, cycle)
-        self._to_relink(left)
+        self._to_relink(left, cycle)
         self.held.extend(uops)
-
-    def _to_relink(self, left):
-        for u, side, register, producer in left:
-            if len(self.relink) >= RELINK_RECORDS:
-                raise ModelError("relink buffer full")
-            u.relinked = True
-            u.source_pick[side] = None
-            self.relink.append((u, side, register, producer))
-            self._count(OVERFLOW, 1)
 
     def _relink_cycle(self, cycle):
         records = []
         for u, side, register, producer in self.relink:
             kind = self._classify(producer, cycle, False)
             if kind == "ready":
-                u.source_pick[side] = ("at", cycle + 1)
-            elif kind == "late":
-                u.source_pick[side] = ("at", cycle + 2)
+                if u.source_pick[side] is None:
+                    u.source_pick[side] = ("at", cycle + 1)
             else:
-                records.append((u, side, register, producer, False))
+                records.append((u, side, register, producer, False, kind == "late"))
         self.relink = []
         left = self._link(records, cycle)
-        self.relink = list(left)
+        for u, side, register, producer, late in left:
+            if late:
+                u.source_pick[side] = ("at", cycle + 2)
+            self.relink.append((u, side, register, producer))
+
+    # D1b, then the read of D1a for the next cycle
+    def _d1(self, cycle):
+        recovering = cycle in self.recovering
+        relink_pause = bool(self.relink)
+        took = False
+        if relink_pause:
+            if self.relink_read and not recovering:
+                self._relink_cycle(cycle)
+        elif self.d1b is not None and not recovering and self.d1b_fresh:
+            if self.entries - len(self.held) >= len(self.d1b[1]):
+                self._take(cycle)
+                took = True
+        if self.d1b is not None and not took and not recovering:
+            self._event(STALL, 1)
+
+        self.relink_read = False
+        self.d1b_fresh = False
+        if relink_pause:
+            self.relink_read = not recovering
+        elif self.d1b is None and self.queue:
+            self.d1b = self.queue.pop(0)
+            self.d1b_fresh = not recovering
+        elif self.d1b is not None:
+            self.d1b_fresh = not recovering
+        if self.d1b is None and self.queue:
+            self.d1b = self.queue.pop(0)
 
     def _source_allows(self, u, side, cycle):
         state = u.source_pick[side]
@@ -338,7 +391,7 @@ class IssueQueueModel:
             return False
         if state[0] == "at":
             return state[1] <= cycle
-        lane = state[1].lane
+        lane = state[1].lane if state[1] is not None else None
         return lane is not None and lane + 2 <= cycle
 
     def _pick(self, cycle):
@@ -357,13 +410,16 @@ class IssueQueueModel:
             if lane_input is not None:
                 if u.latency < 1:
                     raise ModelError(f"uop of cycle {u.cycle} slot {u.slot} sends a tag without a latency")
-                tag = u.issue + u.latency
-                busy = self.tag_busy.setdefault(lane_input, set())
-                while tag in busy:
-                    tag += 1
-                busy.add(tag)
-                u.tag = tag
-                self._lane(tag + 1, u.dst)
+                self.tag_queue.setdefault(lane_input, []).append((u.issue + u.latency, u.issue, u))
+                self.tag_queue[lane_input].sort(key=lambda item: item[:2])
+
+    # each completion input drives its oldest due tag
+    def _tags(self, cycle):
+        for lane_input, waiting in self.tag_queue.items():
+            if waiting and waiting[0][0] <= cycle:
+                u = waiting.pop(0)[2]
+                u.tag = cycle
+                self._lane(cycle + 1, u.dst)
 
     def _lane(self, cycle, register):
         lanes = self.lanes.setdefault(cycle, [])
@@ -374,13 +430,13 @@ class IssueQueueModel:
 
     # credit driven in cycle + 1, from the state at the end of cycle
     def _credit(self, cycle):
-        in_flight = [self.credit.get(c, 0) for c in (cycle - 1, cycle)]
-        reserved = len(self.queue) + sum(1 for c in in_flight if c)
-        if self.relink or reserved >= 4 or cycle <= self.recovery_until:
+        in_flight = sum(1 for c in (cycle - 1, cycle) if self.credit.get(c, 0))
+        # a grant holds its place to the end of the cycle it was due in, even when rename leaves it unused
+        unused = self.credit.get(cycle - 2, 0) and not self.groups.get(cycle)
+        reserved = len(self.queue) + in_flight + (1 if unused else 0)
+        if self.relink_pause_now or cycle in self.recovering or reserved >= QUEUE_POSITIONS:
             return 0
-        queued = sum(len(g) for a, g in self.queue)
-        spare = self.entries - len(self.held) - queued - sum(in_flight)
-        return max(0, min(4, spare))
+        return CREDIT
 
     def run(self, until):
         for cycle in range(until):
@@ -388,15 +444,21 @@ class IssueQueueModel:
             if self.mode_next is not None:
                 self.mode = self.mode_next
                 self.mode_next = None
+            self._count()
             for access in self.accesses.get(cycle, []):
                 self._register_access(access)
+            if cycle - 1 in self.flushes or any(self.walk):
+                self.recovering.add(cycle)
+            self.walk = [max(0, w - 1) for w in self.walk]
             if cycle - 1 in self.flushes:
                 self._flush(cycle, self.flushes[cycle - 1])
+            self._tags(cycle)
+            self.relink_pause_now = bool(self.relink)
             self._d1(cycle)
             self._pick(cycle)
             group = self.groups.get(cycle)
             if group is not None:
-                allowed = self.credit.get(cycle - 2, 4)
+                allowed = self.credit.get(cycle - 2, CREDIT)
                 if len(group) > allowed:
                     raise ModelError(f"group of cycle {cycle} needs {len(group)} slots, credit {allowed}")
                 for u in group:
@@ -406,6 +468,8 @@ class IssueQueueModel:
                     if u.dst is not None:
                         self.producer[u.dst] = u
                 self.queue.append((cycle, list(group)))
+                if len(self.queue) > QUEUE_POSITIONS:
+                    raise ModelError(f"dispatch queue overflow in cycle {cycle}")
             self.credit[cycle + 1] = self._credit(cycle)
         for u in self.uops:
             if u.pick is None and not u.removed:
@@ -416,7 +480,9 @@ class IssueQueueModel:
         if not u.exact or u.pick is None:
             return False
         for v in self.uops:
-            if not v.exact and not v.removed and v.cycle <= u.pick and u.cycle <= v.pick + 2:
+            if v.removed or v.pick is None:
+                continue
+            if not v.exact and v.cycle <= u.pick and u.cycle <= v.pick + 1:
                 return False
         return True
 

@@ -207,12 +207,13 @@ def latency_program(seed):
                     slow = program.uop(LS, dst=r2, latency=40)
                     group.append(slow)
 
-                # producer's W1: single lanes in pick + 1, tags in issue + latency + 1
+                # producer's W1: single lanes in pick + 1, tags in issue + latency + 1; the consumer's D1b is
+                # two cycles after its arrival
                 if kind == "single":
-                    lane = base + 3
+                    lane = base + 4
                 else:
                     lane = base + 4 + latency + 1
-                arrival = lane - 1 + offset
+                arrival = lane - 2 + offset
 
                 consumer_class = (ALU, LS, FP, ALU)[cases % 4]
                 side = cases % 2
@@ -237,7 +238,7 @@ def latency_program(seed):
                 base += 60 if variant == "cam" else 24
     program.simulate(base + 60)
     program.check_registers()
-    return program, base + 60, f"latency: {cases} cases, consumers in D1 from two cycles before to two after W1"
+    return program, base + 60, f"latency: {cases} cases, consumers in D1b from two cycles before to two after W1"
 
 
 def rows_program(seed):

@@ -2,12 +2,15 @@
 
 module essexite_iq_tb;
 
-  localparam int MAX_UOPS = 65536;
+  localparam int MAX_UOPS = 131072;
   localparam int MAX_CYCLES = 65536;
   localparam int MAX_SCRIPT = 8192;
   localparam int MAX_PROGRAM = 8192;
   localparam int REGISTERS = 256;
   localparam int FOREVER = 32'h3fffffff;
+
+  // every completion tag gets its lane within this many cycles of its arrival
+  localparam int PENDING_BOUND = 200;
 
   // uop classes and ports
   localparam int ALU = 0;
@@ -190,12 +193,17 @@ module essexite_iq_tb;
   int rob_owner [256];
   int next_seq;
 
+  int trace_from;
+  int trace_to;
+
   // physical registers
   int phys_live [REGISTERS];
   int phys_producer [REGISTERS];
   int phys_readers [REGISTERS];
   int phys_dead_at [REGISTERS];
   int phys_reserved [REGISTERS];
+  int phys_released [REGISTERS];
+  int gen_reuse;
   int phys_waiting [REGISTERS];
   int bank_turn;
 
@@ -277,7 +285,26 @@ module essexite_iq_tb;
   int hot_since;
 
   // special generators
+  localparam int FLOOD = 1;
+  localparam int STORM = 2;
+  localparam int CHAIN = 3;
   int special_generator;
+  int gen_flood_slots;
+  int storm_bank_zero_every;
+  int storm_latency;
+  int storm_phase;
+  int storm_banks;
+  int storm_spread;
+  int storm_probe;
+  int storm_load;
+  int storm_load_uop;
+  int chain_last;
+  int chain_last_uop;
+  int chain_source;
+  int chain_source_uop;
+  int chain_prev [MAX_UOPS];
+  int chain_sure_links;
+  int holdback_at [MAX_CYCLES];
   int group_waiting [$];
 
   // script of directed uops
@@ -332,6 +359,7 @@ module essexite_iq_tb;
   int window_residence;
   int window_port [4];
   int window_held_back;
+  int window_uncontended;
 
   // register port
   int reg_checks_on;
@@ -431,7 +459,7 @@ module essexite_iq_tb;
   endfunction
 
   function automatic bit holdback_possible(int c);
-    return c <= contended_until + 5;
+    return c <= contended_until;
   endfunction
 
   // an older uop whose sources were surely ready by the latency rules and bounds
@@ -442,7 +470,7 @@ module essexite_iq_tb;
 
     // hold-back exception: while a completion waits for a lane the ALU pickers skip single-cycle uops,
     // so neither latency bound holds for them after lane contention
-    if (holdback && uop_class[id] == ALU && uop_single[id] && holdback_possible(t - 2)) return 0;
+    if (holdback && uop_class[id] == ALU && uop_single[id] && holdback_possible(t - 1)) return 0;
     for (int s = 0; s < 2; s++) begin
       if (!uop_src_valid[id][s]) continue;
       q = uop_producer[id][s];
@@ -463,6 +491,7 @@ module essexite_iq_tb;
   function automatic int allocate_register(int bank_choice);
     int bank;
     int start;
+    int latest;
     int r;
     for (int b = 0; b < 8; b++) begin
       if (bank_choice >= 0) begin
@@ -478,7 +507,19 @@ module essexite_iq_tb;
           end
         endcase
       end
+      // either the register of the bank released last, which rename may present again at once, or any
       start = urand(32);
+      latest = -1;
+      for (int row = 0; row < 32; row++) begin
+        r = ((start + row) & 31) * 8 + bank;
+        if (!phys_live[r] && !phys_reserved[r] && (latest < 0 || phys_released[r] > phys_released[latest])) begin
+          latest = r;
+        end
+      end
+      if (latest >= 0 && urand(100) < gen_reuse) begin
+        if (bank_choice < 0 && gen_bank_mode == 0) bank_turn = (bank + 1) & 7;
+        return latest;
+      end
       for (int row = 0; row < 32; row++) begin
         r = ((start + row) & 31) * 8 + bank;
         if (!phys_live[r] && !phys_reserved[r]) begin
@@ -531,6 +572,7 @@ module essexite_iq_tb;
     uop_tag_cycle[id] = -1;
     uop_ready[id] = -1;
     uop_sure[id] = -1;
+    chain_prev[id] = -2;
     depth = 0;
     waits = 0;
     for (int s = 0; s < 2; s++) begin
@@ -868,6 +910,24 @@ module essexite_iq_tb;
     drive_dispatch(t);
     drive_flush(t);
     if ((t & 63) == 0) watch_pending(t);
+    if (t >= trace_from && t <= trace_to) trace_cycle(t);
+  endtask
+
+  task automatic trace_cycle(int t);
+    string text;
+    text = $sformatf("cycle %0d: credit %0d", t, disp_credit);
+    for (int p = 0; p < 4; p++) begin
+      if (iss_valid[p]) text = {text, $sformatf(" iss%0d rob %02x", p, iss_rob[p*8 +: 8])};
+    end
+    for (int s = 0; s < 4; s++) begin
+      if (disp_valid[s]) text = {text, $sformatf(" disp%0d rob %02x", s, disp_rob[s*8 +: 8])};
+    end
+    if (alu_tag_valid[0]) text = {text, $sformatf(" alu0 %0d", alu_tag[7:0])};
+    if (alu_tag_valid[1]) text = {text, $sformatf(" alu1 %0d", alu_tag[15:8])};
+    if (fp_tag_valid) text = {text, $sformatf(" fp %0d", fp_tag)};
+    if (ld_tag_valid) text = {text, $sformatf(" ld %0d", ld_tag)};
+    if (flush_valid) text = {text, $sformatf(" flush %02x", flush_rob)};
+    $display("%s", text);
   endtask
 
   task automatic finish_now();
@@ -882,8 +942,10 @@ module essexite_iq_tb;
     if (reset_low[t-1]) begin
       if (disp_credit != 0) fail($sformatf("credit %0d while in reset", disp_credit));
       if (iss_valid != 0) fail($sformatf("iss_valid %b while in reset", iss_valid));
-    end else if (disp_credit > 4) begin
-      fail($sformatf("credit %0d above 4", disp_credit));
+    end else if (disp_credit != 0 && disp_credit != 4) begin
+      fail($sformatf("credit %0d, neither 0 nor 4", disp_credit));
+    end else if (disp_credit == 0 && pending.size() == 0 && t - last_reset > 4 && t - last_flush > 72) begin
+      fail("credit 0 with no uop in the block, no reset and no flush recovery");
     end
     if (credit_zero_expected[t] && !reset_low[t-1] && disp_credit != 0) begin
       fail($sformatf("credit %0d in the cycle after the flush was seen (F+2)", disp_credit));
@@ -961,8 +1023,8 @@ module essexite_iq_tb;
         fail($sformatf("%s issued on port %0d in cycle %0d, before cycle %0d that producer %s allows",
                        describe(id), p, t, uop_ready[q], describe(q)));
       end
-      if (uop_tag_cycle[q] >= 0 && t - 4 - uop_tag_cycle[q] > stat_tag_wait_max) begin
-        stat_tag_wait_max = t - 4 - uop_tag_cycle[q];
+      if (uop_tag_cycle[q] >= 0 && t - 3 - uop_tag_cycle[q] > stat_tag_wait_max) begin
+        stat_tag_wait_max = t - 3 - uop_tag_cycle[q];
       end
     end
     if (t >= window_start && t < window_end) begin
@@ -1011,11 +1073,12 @@ module essexite_iq_tb;
         end
       end
     end
+    if (chain_prev[id] >= 0 && uop_issue[chain_prev[id]] >= t - 1) chain_sure_links += 4;
     uop_state[id] = ISSUED;
     uop_issue[id] = t;
     if (uop_cycle[id] > newest_issued_group) newest_issued_group = uop_cycle[id];
     if (uop_dst_valid[id] && uop_class[id] == ALU && uop_single[id]) begin
-      lane = (t - 1) & 7;
+      lane = t & 7;
       lane_total[lane]++;
       lane_bank[lane][uop_dst[id] & 7]++;
       if (!uop_flushed[id]) begin
@@ -1040,12 +1103,13 @@ module essexite_iq_tb;
         return;
       end
     end
-    if (p < 2 && t >= window_start && t < window_end) begin
+    if (p < 2) begin
       foreach (pending[k]) begin
         id = pending[k];
         if (uop_cycle[id] > newest_issued_group) break;
         if (uop_state[id] == PENDING && expected_port(id) == p && surely_pickable(id, t, 0)) begin
-          window_held_back++;
+          if (t >= window_start && t < window_end) window_held_back++;
+          holdback_at[t] = 1;
           break;
         end
       end
@@ -1060,28 +1124,37 @@ module essexite_iq_tb;
     tag_queue_due[lane_input].insert(k, due);
   endtask
 
-  // lane demand of cycle t-1 is known once the single-cycle grants of t are seen
+  // lane demand of cycle t is known once the single-cycle uops on iss_* in t are seen. Demand above the lanes
+  // leaves a tag pending, and hold-back can then put pending registers ahead of fresh tags until every pending
+  // register has had its lane, so a full cycle inside that window extends it.
   task automatic account_lanes(int t);
     int lane;
     int over;
+    int full;
     int id;
-    lane = (t - 1) & 7;
+    lane = t & 7;
     over = lane_total[lane] > 4;
+    full = lane_total[lane] >= 4;
     for (int b = 0; b < 8; b++) begin
       if (lane_bank[lane][b] > 2) over = 1;
+      if (lane_bank[lane][b] >= 2) full = 1;
     end
     for (int i = 0; i < 4; i++) begin
-      id = tags_driven[(t - 2) & 7][i];
-      tags_driven[(t - 2) & 7][i] = -1;
-      if (id >= 0 && !over && contended_until < t - 1) uop_sure[id] = uop_tag_cycle[id] + 5;
+      id = tags_driven[(t - 1) & 7][i];
+      tags_driven[(t - 1) & 7][i] = -1;
+      if (id >= 0 && !over && contended_until < t) uop_sure[id] = uop_tag_cycle[id] + 4;
     end
-    if (over) contended_until = t - 1 + 165;
+    if (over || (full && contended_until >= t)) contended_until = t + PENDING_BOUND + 8;
+    if (contended_until < t && t >= window_start && t < window_end) window_uncontended++;
   endtask
 
+  // rename rule: a dead value's register is released once its producer has issued or been removed by a flush,
+  // its tag, if it sends one, has arrived, and every reader has issued or been removed
   task automatic free_registers();
     for (int r = 0; r < REGISTERS; r++) begin
       if (phys_live[r] && uop_count >= phys_dead_at[r] && phys_readers[r] <= 0 && register_complete(r)) begin
         phys_live[r] = 0;
+        phys_released[r] = cycle;
       end
     end
   endtask
@@ -1103,6 +1176,7 @@ module essexite_iq_tb;
       phys_reserved[r] = 0;
       phys_waiting[r] = 0;
       phys_dead_at[r] = 0;
+      phys_released[r] = -FOREVER;
     end
     for (int a = 0; a < 256; a++) rob_owner[a] = -1;
     for (int i = 0; i < 64; i++) recent[i] = -1;
@@ -1151,8 +1225,8 @@ module essexite_iq_tb;
         valid[i] = 1'b1;
         tag[i] = 8'(uop_dst[id]);
         uop_tag_cycle[id] = t;
-        uop_ready[id] = t + 5;
-        uop_sure[id] = t + 165;
+        uop_ready[id] = t + 4;
+        uop_sure[id] = t + PENDING_BOUND + 3;
         tags_driven[t & 7][i] = id;
         lane_total[(t + 1) & 7]++;
         lane_bank[(t + 1) & 7][uop_dst[id] & 7]++;
@@ -1235,8 +1309,12 @@ module essexite_iq_tb;
       int want;
       want = gen_full ? allowed : urand(allowed + 1);
       while (slot < want) begin
-        if (special_generator) flood_uop(slot, made);
-        else random_uop(slot, made);
+        case (special_generator)
+          FLOOD: flood_uop(slot, made);
+          STORM: storm_uop(slot, made);
+          CHAIN: chain_uop(slot, made);
+          default: random_uop(slot, made);
+        endcase
         if (!made) break;
         slot++;
       end
@@ -1353,9 +1431,6 @@ module essexite_iq_tb;
       end
     end
   endtask
-
-  int trace_from;
-  int trace_to;
 
   // register port monitor, on the edge that samples the port
   always @(posedge reg_clk) begin
@@ -1527,6 +1602,16 @@ module essexite_iq_tb;
     gen_life_hi = 96;
     gen_prefer_single = 0;
     gen_prefer_old = 0;
+    gen_reuse = 50;
+    gen_flood_slots = 2;
+    storm_bank_zero_every = 2;
+    storm_latency = 3;
+    storm_phase = 8;
+    storm_banks = 7;
+    storm_spread = 4;
+    storm_probe = 8;
+    storm_load = -1;
+    storm_load_uop = -1;
   endtask
 
   // tests
@@ -1550,6 +1635,12 @@ module essexite_iq_tb;
     int start;
     start = cycle;
     while ((script_uop[i] < 0 || uop_tag_cycle[script_uop[i]] < 0) && cycle - start < limit) @(posedge clk);
+  endtask
+
+  task automatic wait_issued(int i, int limit);
+    int start;
+    start = cycle;
+    while ((script_uop[i] < 0 || uop_state[script_uop[i]] == PENDING) && cycle - start < limit) @(posedge clk);
   endtask
 
   task automatic expect_issued_by(int first, int last, int deadline, string what);
@@ -1617,7 +1708,8 @@ module essexite_iq_tb;
     if (check && tag > stuck + 8) begin
       presented = groups_presented(stuck + 1, tag);
       stat_groups_in_pause = presented > stat_groups_in_pause ? presented : stat_groups_in_pause;
-      if (presented > 4) begin
+      // the D1b register and the four queue positions
+      if (presented > 5) begin
         fail($sformatf("%0d groups presented during the relink pause from cycle %0d to %0d", presented, stuck,
                        tag));
       end
@@ -1634,6 +1726,7 @@ module essexite_iq_tb;
   endtask
 
   task automatic test_workload();
+    logic [31:0] value;
     profile_default();
     gen_full = 1;
     gen_balanced = 1;
@@ -1682,10 +1775,14 @@ module essexite_iq_tb;
              real'(window_port[1]) / 3000.0, real'(window_port[2]) / 3000.0, real'(window_port[3]) / 3000.0);
     $display("FIGURE cycles_short_of_credit %0d", window_short);
     $display("FIGURE alu_port_idle_with_single_uop_held_back %0d", window_held_back);
+    $display("FIGURE cycles_outside_lane_contention %0d", window_uncontended);
     $display("FIGURE full_rows %0d", stat_full_rows);
     if (stat_waiting_uops * 2 < stat_uops) fail("bench: fewer than half of the uops waited on a producer");
+    if (stat_merges == 0 || stat_full_rows == 0) fail("bench: no merged sources or no full rows");
     drain(2000);
     report_counters("workload");
+    reg_access(0, 2, 32'h0, value);
+    if (value == 0) fail("bench: no source took a CAM entry");
   endtask
 
   task automatic test_program(string path);
@@ -1859,8 +1956,89 @@ module essexite_iq_tb;
       expect_issued_by(keep + 1, script_count - 1, tag + 5 + 12, "consumers arriving after the flush");
       drain(300);
     end
+
+    removed_producers();
     $display("FIGURE flushes %0d", stat_flushes);
     $display("FIGURE removed_uops %0d", stat_removed);
+  endtask
+
+  task automatic retime_tag(int id, int due);
+    for (int i = 0; i < 4; i++) begin
+      for (int k = 0; k < tag_queue_uop[i].size(); k++) begin
+        if (tag_queue_uop[i][k] == id) begin
+          tag_queue_uop[i].delete(k);
+          tag_queue_due[i].delete(k);
+          schedule_tag(id, i, due);
+          return;
+        end
+      end
+    end
+    fail($sformatf("bench: no tag queued for %s", describe(id)));
+  endtask
+
+  // producers removed by a flush, their registers presented again as soon as the rename rule allows. The
+  // first kind has not issued. The second has, and its tag arrives in the flush cycle with tags of surviving
+  // producers into the same bank, so that it goes pending and stays pending while the register is allocated
+  // again. The new producer's consumers must wait for the new tag.
+  task automatic removed_producers();
+    int slow;
+    int keep;
+    int victim;
+    int reader;
+    int again;
+    int survivors [$];
+    int flush_at;
+    int r;
+    for (int i = 0; i < 6; i++) begin
+      slow = script_add(LS, 0, ALLOCATE, -1, NONE, 0, NONE, 0, 60, 1);
+      keep = script_add(FP, 0, NONE, 0, READY, 0, NONE, 0, 1, 1);
+      victim = script_add(i % 2 ? FP : LS, 0, ALLOCATE, -1, SCRIPTED, slow, NONE, 0, 20, 0);
+      reader = script_add(ALU, i % 3 == 0, NONE, 0, SCRIPTED, victim, READY, 0, 1, 0);
+      wait_presented(reader, 100);
+      wait_cycles(i % 4);
+      flush_next(script_seq(keep));
+      @(posedge clk);
+      r = uop_dst[script_uop[victim]];
+      phys_reserved[r] = 1;
+      while (phys_live[r]) @(posedge clk);
+      again = script_add(i % 2 ? LS : FP, 0, EXPLICIT, r, NONE, 0, NONE, 0, 25, 1);
+      reader = script_add(ALU, 1, NONE, 0, SCRIPTED, again, READY, 0, 1, 0);
+      void'(script_add(LS, 0, NONE, 0, READY, 0, SCRIPTED, again, 1, 0));
+      wait_presented(again, 100);
+      phys_reserved[r] = 0;
+      drain(300);
+    end
+
+    for (int i = 0; i < 4; i++) begin
+      survivors.delete();
+      for (int k = 0; k < 20; k++) begin
+        survivors.push_back(script_add(k % 4 == 2 ? FP : (k % 4 == 3 ? LS : ALU), 0, ALLOCATE, 5, NONE, 0, NONE, 0,
+                                       300, k % 4 == 0));
+      end
+      keep = survivors[19];
+      victim = script_add(LS, 0, ALLOCATE, 5, NONE, 0, NONE, 0, 300, 1);
+      reader = script_add(FP, 0, NONE, 0, SCRIPTED, victim, NONE, 0, 1, 0);
+      wait_issued(victim, 200);
+      foreach (survivors[k]) wait_issued(survivors[k], 200);
+      flush_at = cycle + 3 + i;
+      retime_tag(script_uop[victim], flush_at);
+      foreach (survivors[k]) retime_tag(script_uop[survivors[k]], flush_at);
+      while (cycle < flush_at - 1) @(posedge clk);
+      flush_next(script_seq(keep));
+      wait_cycles(2);
+      if (uop_tag_cycle[script_uop[victim]] != flush_at) fail("bench: removed producer's tag not in the flush cycle");
+      r = uop_dst[script_uop[victim]];
+      phys_reserved[r] = 1;
+      while (phys_live[r]) @(posedge clk);
+      again = script_add(i % 2 ? FP : LS, 0, EXPLICIT, r, NONE, 0, NONE, 0, 30 + 10 * i, 1);
+      void'(script_add(FP, 0, NONE, 0, SCRIPTED, again, NONE, 0, 1, 0));
+      void'(script_add(ALU, 1, NONE, 0, READY, 0, SCRIPTED, again, 1, 0));
+      void'(script_add(LS, 0, NONE, 0, SCRIPTED, again, SCRIPTED, again, 1, 0));
+      wait_presented(again, 100);
+      phys_reserved[r] = 0;
+      wait_tag(again, 400);
+      drain(400);
+    end
   endtask
 
   task automatic test_cam_full();
@@ -1888,7 +2066,59 @@ module essexite_iq_tb;
     reg_access(0, 1, 32'h0, overflow);
     if (overflow == 0) fail("OVERFLOW did not count while the CAM was full");
     report_counters("cam_full");
+
+    relink_hold_rounds(0);
+    saturate_conflict();
     mode_write(32'h1);
+  endtask
+
+  // CONFLICT rises by four a group until it saturates at 0xFFFF. Each linking source takes a CAM entry or a
+  // relink record, so until a counter saturates the two together count at least the sources that surely linked.
+  task automatic saturate_conflict();
+    logic [31:0] conflict;
+    logic [31:0] overflow;
+    logic [31:0] previous;
+    int links;
+    int begin_cycle;
+    int saturated;
+    reg_write(1, 32'h0);
+    reg_write(2, 32'h0);
+    chain_sure_links = 0;
+    chain_last = -1;
+    chain_last_uop = -1;
+    special_generator = CHAIN;
+    gen_full = 1;
+    generate_on = 1;
+    previous = 0;
+    saturated = -1;
+    begin_cycle = cycle;
+    while (saturated < 0 && cycle - begin_cycle < 40000) begin
+      wait_cycles(2000);
+      links = chain_sure_links;
+      reg_access(0, 2, 32'h0, conflict);
+      reg_access(0, 1, 32'h0, overflow);
+      if (conflict[31:16] != 0 || conflict < previous) begin
+        fail($sformatf("CONFLICT read %h after %h", conflict, previous));
+      end
+      if (conflict != 32'hffff && overflow != 32'hffff && conflict + overflow < links) begin
+        fail($sformatf("CONFLICT %0d and OVERFLOW %0d, below the %0d sources that surely linked", conflict,
+                       overflow, links));
+      end
+      previous = conflict;
+      if (conflict == 32'hffff) saturated = cycle - begin_cycle;
+    end
+    if (saturated < 0) begin
+      fail($sformatf("CONFLICT read %h after %0d sources surely linked", previous, chain_sure_links));
+    end
+    wait_cycles(500);
+    reg_read_check(2, 32'hffff, 32'hffffffff);
+    generate_on = 0;
+    drain(1000);
+    special_generator = 0;
+    reg_write(2, 32'h0);
+    reg_read_check(2, 32'h0, 32'hffffffff);
+    $display("FIGURE conflict_saturated_after_cycles %0d", saturated);
+    $display("FIGURE chain_sources_linked %0d", chain_sure_links);
   endtask
 
   task automatic test_skid();
@@ -1917,11 +2147,132 @@ module essexite_iq_tb;
     int dst;
     int id;
     made = 0;
-    if (slot >= 2) return;
+    if (slot >= gen_flood_slots) return;
     dst = allocate_register(gen_bank);
     if (dst < 0) return;
     create_uop(slot, ALU, 1, 1, dst, 0, 0, 0, 0, 1, 0, -1, -1, -1, -1, -1, -1, id);
     made = 1;
+  endtask
+
+  // four producers a cycle, one for each completion input. The first storm_spread of a group write the bank
+  // hammered in this phase, which changes every storm_phase cycles over banks 1 to 7 (all eight with
+  // storm_banks at 8). The others write the next banks, or bank 0 every storm_bank_zero_every cycles. Every
+  // storm_probe cycles the FP slot instead reads the group's load, and its issue gives the wait of that tag.
+  task automatic storm_uop(input int slot, output int made);
+    int hammer;
+    int bank;
+    int dst;
+    int id;
+    made = 0;
+    if (slot == 3 && storm_probe > 0 && cycle % storm_probe == 0 && storm_load >= 0 &&
+        phys_producer[storm_load] == storm_load_uop && uop_cycle[storm_load_uop] == cycle) begin
+      create_uop(3, FP, 0, 0, 0, 1, storm_load, 0, 0, 1, 0, -1, -1, -1, -1, -1, -1, id);
+      made = 1;
+      return;
+    end
+    hammer = storm_banks == 8 ? (cycle / storm_phase) % 8 : 1 + (cycle / storm_phase) % 7;
+    bank = hammer;
+    if (slot >= storm_spread) bank = slot == 3 && cycle % storm_bank_zero_every == 0 ? 0 : 1 + (hammer + slot) % 7;
+    dst = allocate_register(bank);
+    if (dst < 0) return;
+    create_uop(slot, slot < 2 ? ALU : (slot == 2 ? LS : FP), 0, 1, dst, 0, 0, 0, 0, storm_latency, slot == 2 ? 8 : 0,
+               -1, -1, -1, -1, -1, -1, id);
+    if (slot == 2) begin
+      storm_load = dst;
+      storm_load_uop = id;
+    end
+    made = 1;
+  endtask
+
+  // a single-cycle producer a group whose lane comes in the cycle after the next group's D1b, so that with
+  // pointer wakeup disabled each of that group's four sources takes a CAM entry for two cycles
+  task automatic chain_uop(input int slot, output int made);
+    int dst;
+    int id;
+    int valid;
+    made = 0;
+    if (slot == 0) begin
+      chain_source = -1;
+      if (chain_last >= 0 && phys_live[chain_last] && phys_producer[chain_last] == chain_last_uop &&
+          uop_count < phys_dead_at[chain_last]) begin
+        chain_source = chain_last;
+      end
+      chain_source_uop = chain_last_uop;
+      dst = allocate_register(-1);
+      if (dst < 0) return;
+      create_uop(0, ALU, 1, 1, dst, 0, 0, 0, 0, 1, 8, -1, -1, -1, -1, -1, -1, id);
+      chain_prev[id] = chain_source >= 0 ? chain_source_uop : -1;
+      chain_last = dst;
+      chain_last_uop = id;
+      made = 1;
+      return;
+    end
+    valid = chain_source >= 0;
+    case (slot)
+      1: create_uop(1, ALU, 0, 0, 0, valid, chain_source, 0, 0, 1, 0, -1, -1, -1, -1, -1, -1, id);
+      2: create_uop(2, LS, 0, 0, 0, valid, chain_source, valid, chain_source, 1, 0, -1, -1, -1, -1, -1, -1, id);
+      default: create_uop(3, FP, 0, 0, 0, 0, 0, valid, chain_source, 1, 0, -1, -1, -1, -1, -1, -1, id);
+    endcase
+    made = 1;
+  endtask
+
+  // four completions a cycle into one bank at a time, so that pending registers fill every bank and the
+  // preselection often passes bank 0 by. The first round hammers banks 1 to 7 and sends one tag a cycle to
+  // bank 0, the others hammer bank 0 in turn as well and time the tag of register 0 into that phase. The
+  // consumer of register 0, the oldest uop of its port, gives the wait of its tag.
+  task automatic storm_rounds();
+    int producer;
+    int consumer;
+    int tag;
+    int waited;
+    int worst;
+    int earlier_max;
+    worst = 0;
+    earlier_max = stat_tag_wait_max;
+    stat_tag_wait_max = 0;
+    profile_default();
+    gen_full = 1;
+    gen_reuse = 0;
+    special_generator = STORM;
+    script_fill = 1;
+    for (int round = 0; round < 3; round++) begin
+      storm_bank_zero_every = 1;
+      storm_banks = round == 0 ? 7 : 8;
+      storm_phase = 8 * (round + 1);
+      phys_reserved[0] = 1;
+      generate_on = 1;
+      wait_cycles(100);
+      while (phys_live[0]) @(posedge clk);
+      producer = script_add(LS, 0, EXPLICIT, 0, NONE, 0, NONE, 0, storm_latency, 1);
+      consumer = script_add(FP, 0, NONE, 0, SCRIPTED, producer, NONE, 0, 1, 0);
+      wait_presented(consumer, 200);
+      phys_reserved[0] = 0;
+
+      // the tag among those of groups that hammer bank 0, presented seven cycles earlier
+      if (storm_banks == 8) begin
+        wait_issued(producer, 100);
+        tag = cycle + 2;
+        while ((tag - 7) / storm_phase % 8 != 0 || (tag - 7) % storm_phase < storm_phase / 2) tag++;
+        retime_tag(script_uop[producer], tag);
+      end
+      wait_tag(producer, 400);
+      tag = uop_tag_cycle[script_uop[producer]];
+      wait_issued(consumer, PENDING_BOUND + 100);
+      if (uop_state[script_uop[consumer]] == PENDING) begin
+        fail($sformatf("the tag of register 0 arrived in cycle %0d and its consumer has not issued", tag));
+      end else begin
+        waited = uop_issue[script_uop[consumer]] - 3 - tag;
+        if (waited > worst) worst = waited;
+      end
+      wait_cycles(PENDING_BOUND);
+      generate_on = 0;
+      drain(1000);
+    end
+    special_generator = 0;
+    script_fill = 0;
+    $display("FIGURE register0_wait_max %0d", worst);
+    $display("FIGURE storm_wait_max %0d", stat_tag_wait_max);
+    if (earlier_max > stat_tag_wait_max) stat_tag_wait_max = earlier_max;
   endtask
 
   // bursts of four completions a cycle into one bank while both ALU ports flood it with single-cycle lanes
@@ -1951,17 +2302,95 @@ module essexite_iq_tb;
       end
       wait_presented(script_count - 1, 200);
       generate_on = 1;
-      wait_cycles(latency + 160);
+      wait_cycles(latency + PENDING_BOUND);
       generate_on = 0;
       drain(1000);
     end
     special_generator = 0;
     script_fill = 0;
+    storm_rounds();
     $display("FIGURE pending_wait_max %0d", stat_tag_wait_max);
     $display("FIGURE cycles_with_four_tags_in_one_bank %0d", stat_four_tags);
-    if (stat_tag_wait_max > 160) fail($sformatf("a completion waited %0d cycles, above the bound of 160",
-                                                stat_tag_wait_max));
+    if (stat_tag_wait_max > PENDING_BOUND) begin
+      fail($sformatf("a completion waited %0d cycles, above the bound of %0d", stat_tag_wait_max, PENDING_BOUND));
+    end
     if (stat_four_tags < 8) fail("bench: too few cycles with four completions aimed at one bank");
+  endtask
+
+  // a dead-value load whose tag loses its lane to single-cycle lanes that flood its bank, then a relink pause
+  // whose CAM entries all wait on two single-cycle producers, and behind the paused group one that names the
+  // load's register as a destination. The register must get its lane, hold-back must end and the pause
+  // resolve. With pointer wakeup enabled the CAM fills through bank-port conflicts and a full row.
+  // The pause is aimed at hold-back. aim_phase is the cycle, modulo the 32-cycle tick, in which an earlier
+  // round first saw hold-back, and the groups that start the pause come about eight cycles before hold-back is
+  // due, less the delay from presentation to pause seen in that round. Without an aim they come offset cycles
+  // after the tag.
+  task automatic relink_hold_pending(input int pointers, input int offset, input int aim_phase, input int delay,
+                                     output int hit, output int seen, output int lag);
+    int dead;
+    int slow;
+    int single [2];
+    int last;
+    int head;
+    int reader;
+    int tag;
+    int r;
+    int start;
+    int finish;
+    int first_group;
+    int due;
+    hit = 0;
+    seen = -1;
+    lag = 0;
+    gen_bank = 6;
+    gen_flood_slots = 4;
+    special_generator = FLOOD;
+    script_fill = 1;
+    generate_on = 1;
+    wait_cycles(40);
+    dead = script_add(LS, 0, ALLOCATE, gen_bank, NONE, 0, NONE, 0, 12, 1);
+    wait_tag(dead, 300);
+    tag = uop_tag_cycle[script_uop[dead]];
+    r = uop_dst[script_uop[dead]];
+    phys_reserved[r] = 1;
+    if (aim_phase >= 0) begin
+      due = tag + 36 + ((aim_phase - tag - 36) % 32 + 32) % 32;
+      offset = due - tag - 8 - delay + offset;
+      if (offset < 4) offset = 4;
+    end
+    slow = script_add(LS, 0, ALLOCATE, 1, NONE, 0, NONE, 0, 150, 1);
+    single[0] = script_add(ALU, 1, ALLOCATE, 3, SCRIPTED, slow, NONE, 0, 1, 1);
+    script_at[single[0]] = tag + offset;
+    first_group = single[0];
+    single[1] = script_add(ALU, 1, ALLOCATE, 3, SCRIPTED, slow, NONE, 0, 1, 0);
+    for (int g = 0; g < (pointers ? 3 : 2); g++) begin
+      for (int k = 0; k < (g == 0 ? 2 : 4); k++) begin
+        last = script_add(k % 3 == 0 ? LS : (k % 3 == 1 ? FP : ALU), 0, NONE, 0, SCRIPTED, single[0], SCRIPTED,
+                          single[1], 1, g > 0 && k == 0);
+      end
+    end
+    head = script_add(LS, 0, EXPLICIT, r, NONE, 0, NONE, 0, 20, 1);
+    reader = script_add(FP, 0, NONE, 0, SCRIPTED, head, NONE, 0, 1, 0);
+    wait_presented(reader, 400);
+    phys_reserved[r] = 0;
+    start = uop_cycle[script_uop[last]] + 3;
+    lag = start - script_at[first_group];
+    wait_issued(head, 1000);
+    if (script_uop[head] < 0 || uop_state[script_uop[head]] == PENDING) begin
+      fail($sformatf("the group naming register %0d, whose tag arrived in cycle %0d, was not taken", r, tag));
+    end else begin
+      finish = uop_issue[script_uop[head]] - 3;
+      for (int c = start; c < finish; c++) hit += holdback_at[c];
+      for (int c = finish; c > tag; c--) if (holdback_at[c]) seen = c;
+      expect_issued_by(head, head, tag + PENDING_BOUND + 150, "group behind the relink pause");
+    end
+    generate_on = 0;
+    drain(1500);
+    special_generator = 0;
+    script_fill = 0;
+    gen_flood_slots = 2;
+    $display("relink pause with pending register %0d: tag %0d, pause from %0d, head issued %0d, hold-back %0d cycles",
+             r, tag, start, script_uop[head] >= 0 ? uop_issue[script_uop[head]] : -1, hit);
   endtask
 
   task automatic test_dead_load();
@@ -2005,6 +2434,30 @@ module essexite_iq_tb;
     script_fill = 0;
     $display("FIGURE dead_tags_without_a_lane %0d", starved);
     if (starved < 8) fail($sformatf("bench: only %0d dead tags met a bank taken by single-cycle lanes", starved));
+    drain(400);
+    relink_hold_rounds(1);
+  endtask
+
+  // a first round with a late pause shows when hold-back starts, which fixes the phase of the tick for the
+  // rounds after it. Without that, the pause starts at several offsets from the tag.
+  task automatic relink_hold_rounds(int pointers);
+    int hit;
+    int seen;
+    int lag;
+    int phase;
+    int delay;
+    int rounds;
+    rounds = 0;
+    relink_hold_pending(pointers, 90, -1, 0, hit, seen, lag);
+    phase = seen >= 0 ? seen % 32 : -1;
+    delay = lag;
+    for (int k = 0; k < 8; k++) begin
+      relink_hold_pending(pointers, phase >= 0 ? 2 * (k % 4) - 3 : 16 + 8 * k, phase, delay, hit, seen, lag);
+      rounds += hit > 0;
+      if (seen >= 0 && hit == 0) phase = seen % 32;
+    end
+    $display("FIGURE relink_pauses_with_holdback %0d", rounds);
+    if (rounds < 2) fail($sformatf("bench: hold-back seen in only %0d relink pauses", rounds));
   endtask
 
   task automatic test_reset_core();
@@ -2214,6 +2667,7 @@ module essexite_iq_tb;
     window_short = 0;
     window_residence = 0;
     window_held_back = 0;
+    window_uncontended = 0;
     stat_uops = 0;
     stat_waiting_uops = 0;
     stat_merges = 0;
@@ -2222,6 +2676,9 @@ module essexite_iq_tb;
     stat_removed = 0;
     stat_groups_in_pause = 0;
     stat_four_tags = 0;
+    chain_last = -1;
+    chain_last_uop = -1;
+    chain_sure_links = 0;
     reg_access_longest = 0;
     reg_ack_seen_cycle = 0;
     reg_raise_cycle = 0;
@@ -2272,6 +2729,7 @@ module essexite_iq_tb;
     for (int c = 0; c < MAX_CYCLES; c++) begin
       reset_low[c] = 0;
       credit_zero_expected[c] = 0;
+      holdback_at[c] = 0;
     end
     reset_low[0] = 1;
     if (!$value$plusargs("test=%s", test)) test = "workload";
