@@ -1,5 +1,5 @@
 module essexite_iq #(
-  parameter int ENTRIES = 40
+  parameter int ENTRIES = 32
 ) (
   input  logic        clk,
   input  logic        rst_n,
@@ -67,15 +67,14 @@ module essexite_iq #(
   logic [ENTRIES-1:0] flush_kill;
   logic recovery;
   logic [7:0] walk_valid;
-  logic [7:0][7:0] walk_reg;
+  logic [7:0][4:0] walk_row;
   logic [7:0][2:0] walk_slot;
 
   // entry state
   logic [ENTRIES-1:0] ent_free;
-  logic [6:0] ent_freed_cnt;
   logic [ENTRIES-1:0] ent_valid;
   logic [ENTRIES-1:0][7:0] ent_rob;
-  logic [ENTRIES-1:0][1:0][1:0] ent_link_kind;
+  logic [ENTRIES-1:0][1:0] ent_link_pointer;
   logic [ENTRIES-1:0][1:0][2:0] ent_link_slot;
   logic [ENTRIES-1:0][1:0][7:0] ent_link_reg;
 
@@ -92,8 +91,6 @@ module essexite_iq #(
   logic [3:0][2:0] w1_sb_fill;
 
   // dispatch to entries and payload
-  logic [3:0] d0_head_dst_valid;
-  logic [3:0][7:0] d0_head_dst;
   logic [3:0] d1_alloc_valid;
   logic [3:0][5:0] d1_alloc_idx;
   logic [3:0][1:0] d1_alloc_port;
@@ -106,7 +103,6 @@ module essexite_iq #(
   logic [7:0][5:0] d1_link_idx;
   logic [7:0] d1_link_side;
   logic [7:0] d1_link_ready;
-  logic [7:0] d1_link_late;
   logic [7:0][1:0] d1_link_kind;
   logic [7:0][2:0] d1_link_slot;
   logic [7:0][7:0] d1_link_reg;
@@ -125,15 +121,18 @@ module essexite_iq #(
   // pick and wakeup
   logic [3:0][ENTRIES-1:0] p_grant;
   logic [3:0] p_grant_any;
+  logic [3:0] p_grant_kill;
   logic [1:0] p_lane_valid;
   logic [1:0][7:0] p_lane_reg;
   logic [1:0][7:0] p_lane_rob;
   logic [3:0] w1_lane_valid;
   logic [3:0][7:0] w1_lane_reg;
+  logic [3:0] w2_lane_valid;
+  logic [3:0][7:0] w2_lane_reg;
   logic [ENTRIES-1:0] w2_wake0;
   logic [ENTRIES-1:0] w2_wake1;
   logic hold_single;
-  logic [3:0][70:0] w1_read;
+  logic [3:0][70:0] p_read;
 
   iq_dispatch #(.ENTRIES(ENTRIES)) u_dispatch (
     .clk               (clk),
@@ -159,7 +158,6 @@ module essexite_iq #(
     .flush1_rob        (flush1_rob),
     .flush_kill        (flush_kill),
     .ent_free          (ent_free),
-    .ent_freed_cnt     (ent_freed_cnt),
     .d1_sb_raddr       (d1_sb_raddr),
     .d1_sb_ready       (d1_sb_ready),
     .d1_sb_fill        (d1_sb_fill),
@@ -168,10 +166,8 @@ module essexite_iq #(
     .d1_sb_fill_valid  (d1_sb_fill_valid),
     .d1_sb_fill_row    (d1_sb_fill_row),
     .d1_sb_fill_value  (d1_sb_fill_value),
-    .w1_lane_valid     (w1_lane_valid),
-    .w1_lane_reg       (w1_lane_reg),
-    .d0_head_dst_valid (d0_head_dst_valid),
-    .d0_head_dst       (d0_head_dst),
+    .w2_lane_valid     (w2_lane_valid),
+    .w2_lane_reg       (w2_lane_reg),
     .d1_alloc_valid    (d1_alloc_valid),
     .d1_alloc_idx      (d1_alloc_idx),
     .d1_alloc_port     (d1_alloc_port),
@@ -184,7 +180,6 @@ module essexite_iq #(
     .d1_link_idx       (d1_link_idx),
     .d1_link_side      (d1_link_side),
     .d1_link_ready     (d1_link_ready),
-    .d1_link_late      (d1_link_late),
     .d1_link_kind      (d1_link_kind),
     .d1_link_slot      (d1_link_slot),
     .d1_link_reg       (d1_link_reg),
@@ -217,7 +212,7 @@ module essexite_iq #(
     .fill_row   (d1_sb_fill_row),
     .fill_value (d1_sb_fill_value),
     .walk_valid (walk_valid),
-    .walk_reg   (walk_reg),
+    .walk_row   (walk_row),
     .walk_slot  (walk_slot),
     .lane_valid (w1_lane_valid),
     .lane_reg   (w1_lane_reg)
@@ -251,10 +246,10 @@ module essexite_iq #(
     .cam_free         (cam_free),
     .d1_sb_alloc_valid(d1_sb_alloc_valid),
     .d1_sb_alloc_reg  (d1_sb_alloc_reg),
-    .d0_head_dst_valid(d0_head_dst_valid),
-    .d0_head_dst      (d0_head_dst),
     .w1_lane_valid    (w1_lane_valid),
     .w1_lane_reg      (w1_lane_reg),
+    .w2_lane_valid    (w2_lane_valid),
+    .w2_lane_reg      (w2_lane_reg),
     .w1_sb_raddr      (w1_sb_raddr),
     .w1_sb_fill       (w1_sb_fill),
     .w2_wake0         (w2_wake0),
@@ -276,19 +271,19 @@ module essexite_iq #(
     .d1_link_idx       (d1_link_idx),
     .d1_link_side      (d1_link_side),
     .d1_link_ready     (d1_link_ready),
-    .d1_link_late      (d1_link_late),
     .d1_link_kind      (d1_link_kind),
     .d1_link_slot      (d1_link_slot),
     .d1_link_reg       (d1_link_reg),
     .w2_wake0          (w2_wake0),
     .w2_wake1          (w2_wake1),
+    .w2_lane_valid     (w2_lane_valid),
+    .w2_lane_reg       (w2_lane_reg),
     .hold_single       (hold_single),
     .flush_kill        (flush_kill),
     .ent_free          (ent_free),
-    .ent_freed_cnt     (ent_freed_cnt),
     .ent_valid         (ent_valid),
     .ent_rob           (ent_rob),
-    .ent_link_kind     (ent_link_kind),
+    .ent_link_pointer  (ent_link_pointer),
     .ent_link_slot     (ent_link_slot),
     .ent_link_reg      (ent_link_reg),
     .p_grant           (p_grant),
@@ -298,24 +293,24 @@ module essexite_iq #(
   );
 
   iq_flush #(.ENTRIES(ENTRIES)) u_flush (
-    .clk          (clk),
-    .rst_n        (rst_n),
-    .flush_valid  (flush_valid),
-    .flush_rob    (flush_rob),
-    .ent_valid    (ent_valid),
-    .ent_rob      (ent_rob),
-    .ent_link_kind(ent_link_kind),
-    .ent_link_slot(ent_link_slot),
-    .ent_link_reg (ent_link_reg),
-    .flush1_valid (flush1_valid),
-    .flush1_rob   (flush1_rob),
-    .flush2_valid (flush2_valid),
-    .flush2_rob   (flush2_rob),
-    .flush_kill   (flush_kill),
-    .recovery     (recovery),
-    .walk_valid   (walk_valid),
-    .walk_reg     (walk_reg),
-    .walk_slot    (walk_slot)
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .flush_valid     (flush_valid),
+    .flush_rob       (flush_rob),
+    .ent_valid       (ent_valid),
+    .ent_rob         (ent_rob),
+    .ent_link_pointer(ent_link_pointer),
+    .ent_link_slot   (ent_link_slot),
+    .ent_link_reg    (ent_link_reg),
+    .flush1_valid    (flush1_valid),
+    .flush1_rob      (flush1_rob),
+    .flush2_valid    (flush2_valid),
+    .flush2_rob      (flush2_rob),
+    .flush_kill      (flush_kill),
+    .recovery        (recovery),
+    .walk_valid      (walk_valid),
+    .walk_row        (walk_row),
+    .walk_slot       (walk_slot)
   );
 
   iq_payload #(.ENTRIES(ENTRIES)) u_payload (
@@ -326,11 +321,13 @@ module essexite_iq #(
     .d1_alloc_idx    (d1_alloc_idx),
     .d1_alloc_payload(d1_alloc_payload),
     .p_grant         (p_grant),
-    .w1_read         (w1_read)
+    .p_read          (p_read)
   );
 
+  // a grant of an entry that the flush removes in this cycle is not issued
   for (genvar p = 0; p < 4; p++) begin : g_grant_any
     assign p_grant_any[p] = |p_grant[p];
+    assign p_grant_kill[p] = |(p_grant[p] & flush_kill);
   end
 
   iq_issue u_issue (
@@ -338,11 +335,8 @@ module essexite_iq #(
     .rst_n         (rst_n),
     .scan_en       (scan_en),
     .p_grant_any   (p_grant_any),
-    .w1_read       (w1_read),
-    .flush1_valid  (flush1_valid),
-    .flush1_rob    (flush1_rob),
-    .flush2_valid  (flush2_valid),
-    .flush2_rob    (flush2_rob),
+    .p_grant_kill  (p_grant_kill),
+    .p_read        (p_read),
     .iss_valid     (iss_valid),
     .iss_func      (iss_func),
     .iss_dst_valid (iss_dst_valid),

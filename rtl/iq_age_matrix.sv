@@ -1,7 +1,7 @@
 module iq_age_matrix
   import iq_pkg::*;
 #(
-  parameter int ENTRIES = 40
+  parameter int ENTRIES = 32
 ) (
   input  logic                            clk,
   input  logic [GROUP-1:0]                alloc_valid,

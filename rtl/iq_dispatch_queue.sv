@@ -12,10 +12,9 @@ module iq_dispatch_queue
   input  logic                        pop,
   input  logic                        flush_valid,
   input  logic [ROB_W-1:0]            flush_rob,
-  output logic [GROUP-1:0]            head_valid,
+  output logic [GROUP-1:0]            head_kept,
   output logic [GROUP-1:0][WIDTH-1:0] head_slot,
-  output logic [DEPTH-1:1]            behind,
-  output logic [4:0]                  killed_count
+  output logic [DEPTH-1:0]            occupied
 );
 
   // rob field of the payload word
@@ -28,17 +27,14 @@ module iq_dispatch_queue
   // A flush removes the younger end of the queue, so a position is emptied when its slot 0 is killed.
   logic [DEPTH-1:0][GROUP-1:0] kill;
   logic [DEPTH-1:0][GROUP-1:0] kept;
-  logic [DEPTH-1:0] occupied;
   logic [DEPTH-1:0] emptied;
   logic [DEPTH-1:0] survives;
 
   always_comb begin
-    killed_count = '0;
     for (int p = 0; p < DEPTH; p++) begin
       for (int s = 0; s < GROUP; s++) begin
         kill[p][s] = flush_valid & valid[p][s] & younger(slot[p][s][ROB_LSB +: ROB_W], flush_rob);
         kept[p][s] = valid[p][s] & ~kill[p][s];
-        killed_count = killed_count + 5'(kill[p][s]);
       end
       occupied[p] = valid[p][0];
       emptied[p] = kill[p][0];
@@ -142,8 +138,7 @@ module iq_dispatch_queue
     assign slot[p] = stored;
   end
 
-  assign behind = occupied[DEPTH-1:1];
-  assign head_valid = valid[0];
+  assign head_kept = kept[0];
   assign head_slot = slot[0];
 
 endmodule

@@ -1,7 +1,7 @@
 module iq_entries
   import iq_pkg::*;
 #(
-  parameter int ENTRIES = 40
+  parameter int ENTRIES = 32
 ) (
   input  logic                                   clk,
   input  logic                                   rst_n,
@@ -18,21 +18,21 @@ module iq_entries
   input  logic [SOURCES-1:0][IDX_W-1:0]          d1_link_idx,
   input  logic [SOURCES-1:0]                     d1_link_side,
   input  logic [SOURCES-1:0]                     d1_link_ready,
-  input  logic [SOURCES-1:0]                     d1_link_late,
   input  logic [SOURCES-1:0][1:0]                d1_link_kind,
   input  logic [SOURCES-1:0][FILL_W-1:0]         d1_link_slot,
   input  logic [SOURCES-1:0][REG_W-1:0]          d1_link_reg,
 
   input  logic [ENTRIES-1:0]                     w2_wake0,
   input  logic [ENTRIES-1:0]                     w2_wake1,
+  input  logic [LANES-1:0]                       w2_lane_valid,
+  input  logic [LANES-1:0][REG_W-1:0]            w2_lane_reg,
   input  logic                                   hold_single,
   input  logic [ENTRIES-1:0]                     flush_kill,
 
   output logic [ENTRIES-1:0]                     ent_free,
-  output logic [6:0]                             ent_freed_cnt,
   output logic [ENTRIES-1:0]                     ent_valid,
   output logic [ENTRIES-1:0][ROB_W-1:0]          ent_rob,
-  output logic [ENTRIES-1:0][1:0][1:0]           ent_link_kind,
+  output logic [ENTRIES-1:0][1:0]                ent_link_pointer,
   output logic [ENTRIES-1:0][1:0][FILL_W-1:0]    ent_link_slot,
   output logic [ENTRIES-1:0][1:0][REG_W-1:0]     ent_link_reg,
 
@@ -42,60 +42,41 @@ module iq_entries
   output logic [1:0][ROB_W-1:0]                  p_lane_rob
 );
 
-  localparam int COUNTED = ENTRIES + PORTS;
-  localparam int LEAVES = 64;
+  localparam int SIDE_W = 1 + FILL_W;
 
-  logic [ENTRIES-1:0]                  valid;
-  logic [ENTRIES-1:0][1:0]             port;
+  logic [ENTRIES-1:0][PORTS-1:0]       on_port;
   logic [ENTRIES-1:0]                  single;
   logic [ENTRIES-1:0]                  dst_valid;
   logic [ENTRIES-1:0][REG_W-1:0]       dst;
   logic [ENTRIES-1:0][ROB_W-1:0]       rob;
   logic [ENTRIES-1:0][1:0]             ready;
-  logic [ENTRIES-1:0][1:0]             late;
-  logic [ENTRIES-1:0][1:0][1:0]        link_kind;
-  logic [ENTRIES-1:0][1:0][FILL_W-1:0] link_slot;
-  logic [ENTRIES-1:0][1:0][REG_W-1:0]  link_reg;
-
-  logic [GROUP-1:0][ENTRIES-1:0]       alloc_hit;
-  logic [ENTRIES-1:0]                  alloc_write;
-  logic [ENTRIES-1:0][1:0]             alloc_port;
-  logic [ENTRIES-1:0]                  alloc_single;
-  logic [ENTRIES-1:0]                  alloc_dst_valid;
-  logic [ENTRIES-1:0][REG_W-1:0]       alloc_dst;
-  logic [ENTRIES-1:0][ROB_W-1:0]       alloc_rob;
-
-  logic [SOURCES-1:0][ENTRIES-1:0][1:0] link_hit;
-  logic [ENTRIES-1:0][1:0]             link_write;
-  logic [ENTRIES-1:0][1:0]             link_ready;
-  logic [ENTRIES-1:0][1:0]             link_late;
-  logic [ENTRIES-1:0][1:0][1:0]        link_new_kind;
-  logic [ENTRIES-1:0][1:0][FILL_W-1:0] link_new_slot;
-  logic [ENTRIES-1:0][1:0][REG_W-1:0]  link_new_reg;
-
-  logic [ENTRIES-1:0][1:0]             wake;
-  logic [ENTRIES-1:0][ENTRIES-1:0]     older;
-  logic [PORTS-1:0][ENTRIES-1:0]       request;
-  logic [PORTS-1:0][ENTRIES-1:0]       grant;
-  logic [ENTRIES-1:0]                  grant_any;
-  logic [1:0]                          lane_valid;
-  logic [1:0][REG_W-1:0]               lane_reg;
-  logic [1:0][ROB_W-1:0]               lane_rob;
-  logic [PORTS-1:0]                    grant_kept;
-  logic [COUNTED-1:0]                  freed_bits;
-  logic [2*LEAVES-2:0][6:0]            count_tree;
+  logic [ENTRIES-1:0][1:0]             pointer;
+  logic [ENTRIES-1:0][1:0][FILL_W-1:0] slot;
+  logic [ENTRIES-1:0][1:0][REG_W-1:0]  source;
 
   // allocation decode
+  logic [GROUP-1:0][ENTRIES-1:0] alloc_hit;
+  logic [ENTRIES-1:0]            alloc_write;
+
   always_comb begin
+    alloc_write = '0;
     for (int s = 0; s < GROUP; s++) begin
       for (int e = 0; e < ENTRIES; e++) begin
         alloc_hit[s][e] = d1_alloc_valid[s] && (d1_alloc_idx[s] == IDX_W'(e));
       end
+      alloc_write = alloc_write | alloc_hit[s];
     end
   end
 
+  // entry fields
+  // the four slots always name different entries, so each select is an AND-OR
+  logic [ENTRIES-1:0][PORTS-1:0] alloc_port;
+  logic [ENTRIES-1:0]            alloc_single;
+  logic [ENTRIES-1:0]            alloc_dst_valid;
+  logic [ENTRIES-1:0][REG_W-1:0] alloc_dst;
+  logic [ENTRIES-1:0][ROB_W-1:0] alloc_rob;
+
   always_comb begin
-    alloc_write = '0;
     alloc_port = '0;
     alloc_single = '0;
     alloc_dst_valid = '0;
@@ -103,8 +84,9 @@ module iq_entries
     alloc_rob = '0;
     for (int e = 0; e < ENTRIES; e++) begin
       for (int s = 0; s < GROUP; s++) begin
-        alloc_write[e] = alloc_write[e] | alloc_hit[s][e];
-        alloc_port[e] = alloc_port[e] | ({2{alloc_hit[s][e]}} & d1_alloc_port[s]);
+        for (int p = 0; p < PORTS; p++) begin
+          alloc_port[e][p] = alloc_port[e][p] | (alloc_hit[s][e] & (d1_alloc_port[s] == 2'(p)));
+        end
         alloc_single[e] = alloc_single[e] | (alloc_hit[s][e] & d1_alloc_single[s]);
         alloc_dst_valid[e] = alloc_dst_valid[e] | (alloc_hit[s][e] & d1_alloc_dst_valid[s]);
         alloc_dst[e] = alloc_dst[e] | ({REG_W{alloc_hit[s][e]}} & d1_alloc_dst[s]);
@@ -113,51 +95,9 @@ module iq_entries
     end
   end
 
-  // link record decode
-  always_comb begin
-    for (int j = 0; j < SOURCES; j++) begin
-      for (int e = 0; e < ENTRIES; e++) begin
-        for (int side = 0; side < 2; side++) begin
-          link_hit[j][e][side] = d1_link_valid[j] && (d1_link_idx[j] == IDX_W'(e)) && (d1_link_side[j] == 1'(side));
-        end
-      end
-    end
-  end
-
-  always_comb begin
-    link_write = '0;
-    link_ready = '0;
-    link_late = '0;
-    link_new_kind = '0;
-    link_new_slot = '0;
-    link_new_reg = '0;
-    for (int e = 0; e < ENTRIES; e++) begin
-      for (int side = 0; side < 2; side++) begin
-        for (int j = 0; j < SOURCES; j++) begin
-          link_write[e][side] = link_write[e][side] | link_hit[j][e][side];
-          link_ready[e][side] = link_ready[e][side] | (link_hit[j][e][side] & d1_link_ready[j]);
-          link_late[e][side] = link_late[e][side] | (link_hit[j][e][side] & d1_link_late[j]);
-          link_new_kind[e][side] = link_new_kind[e][side] | ({2{link_hit[j][e][side]}} & d1_link_kind[j]);
-          link_new_slot[e][side] = link_new_slot[e][side] | ({FILL_W{link_hit[j][e][side]}} & d1_link_slot[j]);
-          link_new_reg[e][side] = link_new_reg[e][side] | ({REG_W{link_hit[j][e][side]}} & d1_link_reg[j]);
-        end
-      end
-    end
-  end
-
-  // entry state
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      valid <= '0;
-    end else begin
-      valid <= alloc_write | (valid & ~grant_any & ~flush_kill);
-    end
-  end
-
   always_ff @(posedge clk) begin
     for (int e = 0; e < ENTRIES; e++) begin
       if (alloc_write[e]) begin
-        port[e] <= alloc_port[e];
         single[e] <= alloc_single[e];
         dst_valid[e] <= alloc_dst_valid[e];
         dst[e] <= alloc_dst[e];
@@ -166,35 +106,145 @@ module iq_entries
     end
   end
 
-  // source sides
-  always_comb begin
-    for (int e = 0; e < ENTRIES; e++) begin
-      wake[e][0] = w2_wake0[e];
-      wake[e][1] = w2_wake1[e];
-    end
-  end
+  // link records
+  // A record resolves a source as ready, or as waiting on a pointer, a cam entry or the relink buffer. Only the
+  // pointer case matters to the entry, for the truncation walk. A record of a group names the entry of its own
+  // slot, and a relink record any side. The early index decode selects the side, and the late valid bit only
+  // enables the write and gates the data, so an idle record that names a busy side changes nothing.
+  logic [SOURCES-1:0]                   record_ready;
+  logic [SOURCES-1:0][SIDE_W-1:0]       record_link;
+  logic [SOURCES-1:0][ENTRIES-1:0][1:0] record_at;
 
-  // a side with no link record in its allocation cycle has no source, so it starts ready
-  always_ff @(posedge clk) begin
-    for (int e = 0; e < ENTRIES; e++) begin
-      for (int side = 0; side < 2; side++) begin
-        if (link_write[e][side]) begin
-          ready[e][side] <= link_ready[e][side];
-          link_kind[e][side] <= link_new_kind[e][side];
-          link_slot[e][side] <= link_new_slot[e][side];
-          link_reg[e][side] <= link_new_reg[e][side];
-        end else if (alloc_write[e]) begin
-          ready[e][side] <= 1'b1;
-          link_kind[e][side] <= LINK_NONE;
-        end else begin
-          ready[e][side] <= ready[e][side] | late[e][side] | wake[e][side];
+  always_comb begin
+    for (int j = 0; j < SOURCES; j++) begin
+      record_ready[j] = d1_link_valid[j] & d1_link_ready[j];
+      record_link[j] = {SIDE_W{d1_link_valid[j]}} & {d1_link_kind[j] == LINK_POINTER, d1_link_slot[j]};
+      for (int e = 0; e < ENTRIES; e++) begin
+        for (int k = 0; k < 2; k++) begin
+          record_at[j][e][k] = (d1_link_idx[j] == IDX_W'(e)) && (d1_link_side[j] == 1'(k));
         end
-        late[e][side] <= link_write[e][side] & link_late[e][side];
       end
     end
   end
 
-  // age order and pickers
+  // an allocated side without a valid record has no source, so it starts ready
+  logic [ENTRIES-1:0][1:0]              side_write;
+  logic [ENTRIES-1:0][1:0]              side_ready;
+  logic [ENTRIES-1:0][1:0][SIDE_W-1:0]  side_link;
+  logic [ENTRIES-1:0][1:0][REG_W-1:0]   side_source;
+
+  always_comb begin
+    side_ready = '0;
+    side_link = '0;
+    side_source = '0;
+    for (int e = 0; e < ENTRIES; e++) begin
+      for (int k = 0; k < 2; k++) begin
+        side_write[e][k] = alloc_write[e];
+        for (int j = 0; j < SOURCES; j++) begin
+          side_write[e][k] = side_write[e][k] | (record_at[j][e][k] & d1_link_valid[j]);
+          side_ready[e][k] = side_ready[e][k] | (record_at[j][e][k] & record_ready[j]);
+          side_link[e][k] = side_link[e][k] | ({SIDE_W{record_at[j][e][k]}} & record_link[j]);
+        end
+        for (int s = 0; s < GROUP; s++) begin
+          side_ready[e][k] = side_ready[e][k] | (alloc_hit[s][e] & ~d1_link_valid[2*s+k]);
+          side_source[e][k] = side_source[e][k] | ({REG_W{alloc_hit[s][e]}} & d1_link_reg[2*s+k]);
+        end
+      end
+    end
+  end
+
+  // fresh sides
+  // A source classified in this cycle does not see the lanes of this cycle, so its record is kept for one cycle
+  // and compared with them as w2 lanes. A source whose producer is an earlier slot of its own group is left out,
+  // because a lane of that register in the allocation cycle belongs to its previous producer.
+  logic [SOURCES-1:0] intra;
+  logic [SOURCES-1:0] waiting;
+
+  always_comb begin
+    for (int j = 0; j < SOURCES; j++) begin
+      intra[j] = 1'b0;
+      for (int i = 0; i < j / 2; i++) begin
+        intra[j] = intra[j] | (d1_alloc_valid[i] & d1_alloc_dst_valid[i] & (d1_alloc_dst[i] == d1_link_reg[j]));
+      end
+      waiting[j] = d1_link_valid[j] & ~d1_link_ready[j] & ~intra[j];
+    end
+  end
+
+  logic [SOURCES-1:0]              fresh_valid;
+  logic [SOURCES-1:0][IDX_W-1:0]   fresh_idx;
+  logic [SOURCES-1:0]              fresh_side;
+  logic [SOURCES-1:0][REG_W-1:0]   fresh_reg;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fresh_valid <= '0;
+    end else begin
+      fresh_valid <= waiting;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    fresh_idx <= d1_link_idx;
+    fresh_side <= d1_link_side;
+    fresh_reg <= d1_link_reg;
+  end
+
+  logic [SOURCES-1:0]      fresh_match;
+  logic [ENTRIES-1:0][1:0] fresh_ready;
+
+  always_comb begin
+    for (int j = 0; j < SOURCES; j++) begin
+      fresh_match[j] = 1'b0;
+      for (int l = 0; l < LANES; l++) begin
+        fresh_match[j] = fresh_match[j] | (w2_lane_valid[l] & (w2_lane_reg[l] == fresh_reg[j]));
+      end
+      fresh_match[j] = fresh_match[j] & fresh_valid[j];
+    end
+  end
+
+  always_comb begin
+    fresh_ready = '0;
+    for (int e = 0; e < ENTRIES; e++) begin
+      for (int k = 0; k < 2; k++) begin
+        for (int j = 0; j < SOURCES; j++) begin
+          fresh_ready[e][k] = fresh_ready[e][k] | (fresh_match[j] & (fresh_idx[j] == IDX_W'(e)) & (fresh_side[j] == 1'(k)));
+        end
+      end
+    end
+  end
+
+  // source sides
+  // a relink record names a side that its group wrote with the same register, so only groups write the register
+  logic [ENTRIES-1:0][1:0] wake;
+
+  always_comb begin
+    for (int e = 0; e < ENTRIES; e++) begin
+      wake[e][0] = w2_wake0[e] | fresh_ready[e][0];
+      wake[e][1] = w2_wake1[e] | fresh_ready[e][1];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < ENTRIES; e++) begin
+      for (int k = 0; k < 2; k++) begin
+        if (side_write[e][k]) begin
+          ready[e][k] <= side_ready[e][k];
+          {pointer[e][k], slot[e][k]} <= side_link[e][k];
+        end else begin
+          ready[e][k] <= ready[e][k] | wake[e][k];
+        end
+        if (alloc_write[e]) begin
+          source[e][k] <= side_source[e][k];
+        end
+      end
+    end
+  end
+
+  // pickers
+  logic [ENTRIES-1:0][ENTRIES-1:0] older;
+  logic [PORTS-1:0][ENTRIES-1:0]   request;
+  logic [PORTS-1:0][ENTRIES-1:0]   grant;
+
   iq_age_matrix #(
     .ENTRIES     (ENTRIES)
   ) u_age (
@@ -207,7 +257,10 @@ module iq_entries
   always_comb begin
     for (int p = 0; p < PORTS; p++) begin
       for (int e = 0; e < ENTRIES; e++) begin
-        request[p][e] = valid[e] && (port[e] == 2'(p)) && ready[e][0] && ready[e][1] && !(hold_single && single[e] && (p < 2));
+        request[p][e] = on_port[e][p] & ready[e][0] & ready[e][1];
+        if ((2'(p) == PORT_ALU0) || (2'(p) == PORT_ALU1)) begin
+          request[p][e] = request[p][e] & ~(hold_single & single[e]);
+        end
       end
     end
   end
@@ -222,58 +275,46 @@ module iq_entries
     );
   end
 
-  always_comb begin
-    grant_any = '0;
-    for (int p = 0; p < PORTS; p++) begin
-      grant_any = grant_any | grant[p];
-    end
-  end
+  assign p_grant = grant;
 
-  // single-cycle lane tags
-  always_comb begin
-    lane_valid = '0;
-    lane_reg = '0;
-    lane_rob = '0;
-    for (int p = 0; p < 2; p++) begin
+  // valid, one flop a port
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      on_port <= '0;
+    end else begin
       for (int e = 0; e < ENTRIES; e++) begin
-        lane_valid[p] = lane_valid[p] | (grant[p][e] & single[e] & dst_valid[e]);
-        lane_reg[p] = lane_reg[p] | ({REG_W{grant[p][e]}} & dst[e]);
-        lane_rob[p] = lane_rob[p] | ({ROB_W{grant[p][e]}} & rob[e]);
+        for (int p = 0; p < PORTS; p++) begin
+          on_port[e][p] <= alloc_write[e] ? alloc_port[e][p] : on_port[e][p] & ~grant[p][e] & ~flush_kill[e];
+        end
       end
     end
   end
 
-  // freed entry count
-  // a port's grant is killed only when all of its requests are, since a flush removes the youngest
-  // entries and the picker takes the oldest, so the count does not wait for the pick
+  // single-cycle lane tags
+  localparam logic [1:0][1:0] LANE_PORT = {PORT_ALU1, PORT_ALU0};
+
+  logic [1:0]            lane_valid;
+  logic [1:0][REG_W-1:0] lane_reg;
+  logic [1:0][ROB_W-1:0] lane_rob;
+
   always_comb begin
-    for (int p = 0; p < PORTS; p++) begin
-      grant_kept[p] = |(request[p] & ~flush_kill);
+    lane_valid = '0;
+    lane_reg = '0;
+    lane_rob = '0;
+    for (int l = 0; l < 2; l++) begin
+      for (int e = 0; e < ENTRIES; e++) begin
+        lane_valid[l] = lane_valid[l] | (grant[LANE_PORT[l]][e] & single[e] & dst_valid[e]);
+        lane_reg[l] = lane_reg[l] | ({REG_W{grant[LANE_PORT[l]][e]}} & dst[e]);
+        lane_rob[l] = lane_rob[l] | ({ROB_W{grant[LANE_PORT[l]][e]}} & rob[e]);
+      end
     end
   end
 
-  assign freed_bits = {grant_kept, flush_kill};
-
-  always_comb begin
-    count_tree = '0;
-    for (int i = 0; i < COUNTED; i++) begin
-      count_tree[LEAVES-1+i] = 7'(freed_bits[i]);
-    end
-    for (int n = LEAVES - 2; n >= 0; n--) begin
-      count_tree[n] = count_tree[2*n+1] + count_tree[2*n+2];
-    end
-  end
-
-  // grant registers
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      p_grant <= '0;
       p_lane_valid <= '0;
-      ent_freed_cnt <= '0;
     end else begin
-      p_grant <= grant;
       p_lane_valid <= lane_valid;
-      ent_freed_cnt <= count_tree[0];
     end
   end
 
@@ -282,11 +323,17 @@ module iq_entries
     p_lane_rob <= lane_rob;
   end
 
-  assign ent_valid = valid;
-  assign ent_free = ~valid;
+  // outputs
+  always_comb begin
+    for (int e = 0; e < ENTRIES; e++) begin
+      ent_valid[e] = |on_port[e];
+    end
+  end
+
+  assign ent_free = ~ent_valid;
   assign ent_rob = rob;
-  assign ent_link_kind = link_kind;
-  assign ent_link_slot = link_slot;
-  assign ent_link_reg = link_reg;
+  assign ent_link_pointer = pointer;
+  assign ent_link_slot = slot;
+  assign ent_link_reg = source;
 
 endmodule

@@ -1,7 +1,7 @@
 module iq_flush
   import iq_pkg::*;
 #(
-  parameter int ENTRIES = 40
+  parameter int ENTRIES = 32
 ) (
   input  logic                                clk,
   input  logic                                rst_n,
@@ -10,7 +10,7 @@ module iq_flush
 
   input  logic [ENTRIES-1:0]                  ent_valid,
   input  logic [ENTRIES-1:0][ROB_W-1:0]       ent_rob,
-  input  logic [ENTRIES-1:0][1:0][1:0]        ent_link_kind,
+  input  logic [ENTRIES-1:0][1:0]             ent_link_pointer,
   input  logic [ENTRIES-1:0][1:0][FILL_W-1:0] ent_link_slot,
   input  logic [ENTRIES-1:0][1:0][REG_W-1:0]  ent_link_reg,
 
@@ -21,36 +21,14 @@ module iq_flush
   output logic [ENTRIES-1:0]                  flush_kill,
   output logic                                recovery,
 
-  output logic [SOURCES-1:0]                  walk_valid,
-  output logic [SOURCES-1:0][REG_W-1:0]       walk_reg,
-  output logic [SOURCES-1:0][FILL_W-1:0]      walk_slot
+  output logic [BANKS-1:0]                    walk_valid,
+  output logic [BANKS-1:0][$clog2(ROWS)-1:0]  walk_row,
+  output logic [BANKS-1:0][FILL_W-1:0]        walk_slot
 );
 
-  localparam int WALK_ENTRIES = SOURCES / 2;
-
-  logic [ENTRIES-1:0][1:0]              walk_side;
-  logic [ENTRIES-1:0][1:0]              walk_side_next;
-  logic [WALK_ENTRIES-1:0][ENTRIES-1:0] walk_pick;
-  logic [WALK_ENTRIES-1:0][ENTRIES-1:0] walk_pick_next;
-  logic [ENTRIES-1:0]                   walk_taken;
-  logic [ENTRIES-1:0]                   walk_entry_next;
-  logic [ENTRIES-1:0][3:0]              rank;
-
-  // thermometer counts saturating at four: bit k is set when the count exceeds k
-  function automatic logic [3:0] count_merge(input logic [3:0] low, input logic [3:0] high);
-    logic [4:0] low_at_least;
-    logic [4:0] high_at_least;
-    logic [3:0] merged;
-    low_at_least = {low, 1'b1};
-    high_at_least = {high, 1'b1};
-    merged = '0;
-    for (int k = 1; k <= 4; k++) begin
-      for (int i = 0; i <= k; i++) begin
-        merged[k-1] = merged[k-1] | (low_at_least[i] & high_at_least[k-i]);
-      end
-    end
-    return merged;
-  endfunction
+  localparam int SIDES = 2 * ENTRIES;
+  localparam int ROW_W = $clog2(ROWS);
+  localparam int BANK_W = REG_W - ROW_W;
 
   // flush stages
   always_ff @(posedge clk) begin
@@ -75,81 +53,68 @@ module iq_flush
     end
   end
 
-  // walk vector
-  always_comb begin
-    walk_taken = '0;
-    for (int k = 0; k < WALK_ENTRIES; k++) begin
-      walk_taken = walk_taken | walk_pick[k];
-    end
-  end
+  // sides left to walk, side 2e+k for side k of entry e
+  logic [SIDES-1:0]               walk_side;
+  logic [SIDES-1:0]               walk_taken;
+  logic [SIDES-1:0][ROW_W-1:0]    side_row;
+  logic [SIDES-1:0][FILL_W-1:0]   side_slot;
+  logic [SIDES-1:0][BANK_W-1:0]   side_bank;
+  logic [SIDES-1:0]               side_killed;
 
   always_comb begin
     for (int e = 0; e < ENTRIES; e++) begin
-      for (int side = 0; side < 2; side++) begin
-        walk_side_next[e][side] = (walk_side[e][side] & ~walk_taken[e]) | (flush_kill[e] & (ent_link_kind[e][side] == LINK_POINTER));
-      end
-      walk_entry_next[e] = |walk_side_next[e];
-    end
-  end
-
-  // rank of each entry among the entries left to walk, by a parallel prefix
-  for (genvar l = 0; l <= IDX_W; l++) begin : g_level
-    logic [ENTRIES-1:0][3:0] counts;
-
-    for (genvar e = 0; e < ENTRIES; e++) begin : g_entry
-      if (l == 0) begin : g_leaf
-        assign counts[e] = {3'b000, walk_entry_next[e]};
-      end else if (((e >> (l - 1)) & 1) == 1) begin : g_join
-        assign counts[e] = count_merge(g_level[l-1].counts[((e >> (l - 1)) << (l - 1)) - 1], g_level[l-1].counts[e]);
-      end else begin : g_pass
-        assign counts[e] = g_level[l-1].counts[e];
+      for (int k = 0; k < 2; k++) begin
+        side_row[2*e+k] = ent_link_reg[e][k][REG_W-1:BANK_W];
+        side_bank[2*e+k] = ent_link_reg[e][k][BANK_W-1:0];
+        side_slot[2*e+k] = ent_link_slot[e][k];
+        side_killed[2*e+k] = flush_kill[e] & ent_link_pointer[e][k];
       end
     end
   end
 
-  always_comb begin
-    rank[0] = '0;
-    for (int e = 1; e < ENTRIES; e++) begin
-      rank[e] = g_level[IDX_W].counts[e-1];
-    end
-  end
+  // walk_busy is kept in a flop of its own, because recovery stops D1b in the same cycle
+  logic [SIDES-1:0] walk_side_next;
+  logic             walk_busy;
 
-  // the four lowest entries are chosen a cycle ahead, so that the walk records reach the scoreboard from flops
-  always_comb begin
-    for (int e = 0; e < ENTRIES; e++) begin
-      walk_pick_next[0][e] = walk_entry_next[e] & ~rank[e][0];
-      for (int k = 1; k < WALK_ENTRIES; k++) begin
-        walk_pick_next[k][e] = walk_entry_next[e] & rank[e][k-1] & ~rank[e][k];
-      end
-    end
-  end
+  assign walk_side_next = (walk_side & ~walk_taken) | side_killed;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       walk_side <= '0;
-      walk_pick <= '0;
+      walk_busy <= 1'b0;
     end else begin
       walk_side <= walk_side_next;
-      walk_pick <= walk_pick_next;
+      walk_busy <= |walk_side_next;
     end
   end
 
-  // walk records, two sides an entry
+  // each bank takes its lowest side
+  logic [BANKS-1:0][SIDES-1:0] bank_side;
+  logic [BANKS-1:0][SIDES-1:0] bank_first;
+
   always_comb begin
-    walk_valid = '0;
-    walk_reg = '0;
-    walk_slot = '0;
-    for (int k = 0; k < WALK_ENTRIES; k++) begin
-      for (int side = 0; side < 2; side++) begin
-        for (int e = 0; e < ENTRIES; e++) begin
-          walk_valid[2*k+side] = walk_valid[2*k+side] | (walk_pick[k][e] & walk_side[e][side]);
-          walk_reg[2*k+side] = walk_reg[2*k+side] | ({REG_W{walk_pick[k][e]}} & ent_link_reg[e][side]);
-          walk_slot[2*k+side] = walk_slot[2*k+side] | ({FILL_W{walk_pick[k][e]}} & ent_link_slot[e][side]);
-        end
+    for (int b = 0; b < BANKS; b++) begin
+      for (int i = 0; i < SIDES; i++) begin
+        bank_side[b][i] = walk_side[i] & (side_bank[i] == BANK_W'(b));
+        bank_first[b][i] = bank_side[b][i] & ~|(bank_side[b] & SIDES'((SIDES'(1) << i) - 1));
       end
     end
   end
 
-  assign recovery = flush1_valid | (|walk_side);
+  always_comb begin
+    walk_taken = '0;
+    walk_row = '0;
+    walk_slot = '0;
+    for (int b = 0; b < BANKS; b++) begin
+      walk_valid[b] = |bank_side[b];
+      walk_taken = walk_taken | bank_first[b];
+      for (int i = 0; i < SIDES; i++) begin
+        walk_row[b] = walk_row[b] | ({ROW_W{bank_first[b][i]}} & side_row[i]);
+        walk_slot[b] = walk_slot[b] | ({FILL_W{bank_first[b][i]}} & side_slot[i]);
+      end
+    end
+  end
+
+  assign recovery = flush1_valid | walk_busy;
 
 endmodule

@@ -3,11 +3,8 @@ module iq_issue (
   input  logic             rst_n,
   input  logic             scan_en,
   input  logic [3:0]       p_grant_any,
-  input  logic [3:0][70:0] w1_read,
-  input  logic             flush1_valid,
-  input  logic [7:0]       flush1_rob,
-  input  logic             flush2_valid,
-  input  logic [7:0]       flush2_rob,
+  input  logic [3:0]       p_grant_kill,
+  input  logic [3:0][70:0] p_read,
   output logic [3:0]       iss_valid,
   output logic [39:0]      iss_func,
   output logic [3:0]       iss_dst_valid,
@@ -22,23 +19,18 @@ module iq_issue (
 );
 
   for (genvar p = 0; p < 4; p++) begin : g_port
-    logic kill;
     logic port_clk;
     logic [70:0] issue_word;
-
-    // flush kill
-    assign kill = (flush1_valid & iq_pkg::younger(w1_read[p][13:6], flush1_rob))
-                | (flush2_valid & iq_pkg::younger(w1_read[p][13:6], flush2_rob));
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         iss_valid[p] <= 1'b0;
       end else begin
-        iss_valid[p] <= p_grant_any[p] & ~kill;
+        iss_valid[p] <= p_grant_any[p] & ~p_grant_kill[p];
       end
     end
 
-    // the data opens on every grant, killed or not, so the gate enable stays off the compare
+    // the data opens on every grant, killed or not, so the gate enable stays off the kill
     clock_gate u_gate (
       .clk        (clk),
       .enable     (p_grant_any[p]),
@@ -47,7 +39,7 @@ module iq_issue (
     );
 
     always_ff @(posedge port_clk) begin
-      issue_word <= w1_read[p];
+      issue_word <= p_read[p];
     end
 
     // field split

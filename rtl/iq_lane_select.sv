@@ -8,14 +8,21 @@ module iq_lane_select
 ) (
   input  logic [CANDIDATES-1:0] cand_valid,
   input  logic [CANDIDATES-1:0][REG_W-1:0] cand_reg,
+  input  logic [CANDIDATES-1:0][BANKS-1:0] cand_bank,
+  input  logic [CANDIDATES-1:0] cand_drop,
+  input  logic [CANDIDATES-1:0] cand_append,
   input  logic presel_first,
-  output logic [CANDIDATES-1:0] cand_grant,
+  output logic [FRESH-1:0] fresh_grant,
+  output logic [PRESELECTED-1:0] presel_grant,
 
   output logic [LANES-1:0] lane_valid,
   output logic [LANES-1:0][REG_W-1:0] lane_reg,
   output logic [LANES-1:0] lane_copy,
-  output logic [LANES-1:0][CANDIDATES-1:0] lane_pick,
+  output logic [LANES-1:0][BANKS-1:0] lane_bank,
+  output logic [LANES-1:0] lane_append,
+  output logic [CANDIDATES-1:0] cand_live,
 
+  output logic [BANKS-1:0] write_cancel,
   output logic [BANKS-1:0] read_a,
   output logic [BANKS-1:0][$clog2(ROWS)-1:0] raddr_a,
   output logic [BANKS-1:0] read_b,
@@ -29,11 +36,14 @@ module iq_lane_select
   localparam int SPAN = 2 ** $clog2(CANDIDATES);
 
   logic [CANDIDATES-1:0][CANDIDATES-1:0] ahead;
-  logic [CANDIDATES-1:0] second_in_bank;
-  logic [CANDIDATES-1:0] bank_fit;
+  logic [CANDIDATES-1:0] one_before;
+  logic [CANDIDATES-1:0] two_before;
+  logic [CANDIDATES-1:0] fit;
   logic [CANDIDATES-1:0][LANES-1:0] lanes_before;
+  logic [CANDIDATES-1:0] room;
+  logic [CANDIDATES-1:0] cand_grant;
 
-  // Counts are thermometers: bit k is set when the count exceeds k. Sums saturate at LANES.
+  // counts are thermometers: bit k is set when the count exceeds k, and sums saturate at LANES
   function automatic logic [LANES-1:0] add_counts(input logic [LANES-1:0] a, input logic [LANES-1:0] b);
     logic [LANES:0] a_at_least;
     logic [LANES:0] b_at_least;
@@ -63,16 +73,15 @@ module iq_lane_select
     return level[0];
   endfunction
 
-  // Priority order: single-cycle lanes, then fresh tags and preselected registers, whose order
-  // is swapped during hold-back. The order is a precedence matrix rather than a reordering of the
-  // candidates, so no multiplexer stands in front of the compares.
+  // priority: single-cycle lanes, then fresh tags and preselected registers, swapped during
+  // hold-back. The order is a precedence matrix, so no multiplexer stands before the compares.
   always_comb begin
     for (int i = 0; i < CANDIDATES; i++) begin
       for (int j = 0; j < CANDIDATES; j++) begin
-        logic j_fresh;
-        logic j_presel;
         logic i_fresh;
         logic i_presel;
+        logic j_fresh;
+        logic j_presel;
         i_fresh = (i >= FRESH_LO) && (i < PRESEL_LO);
         i_presel = i >= PRESEL_LO;
         j_fresh = (j >= FRESH_LO) && (j < PRESEL_LO);
@@ -90,74 +99,86 @@ module iq_lane_select
     end
   end
 
-  // Within a bank the first two valid candidates fit whatever the other banks do, so the bank
-  // limit needs no lane count, and the lane limit is a plain first four of the fitting ones.
+  // a candidate behind two valid ones of its bank, or behind four that fit, gets no lane. Any
+  // candidate refused a lane is behind every granted one, so valid ones can be counted in place
+  // of granted ones. Preselected registers never share a bank.
   always_comb begin
     for (int i = 0; i < CANDIDATES; i++) begin
       logic [CANDIDATES-1:0] same;
-      logic two_before;
       for (int j = 0; j < CANDIDATES; j++) begin
-        same[j] = ahead[i][j] & cand_valid[j] & (cand_reg[j][BANK_W-1:0] == cand_reg[i][BANK_W-1:0]);
-      end
-      two_before = 1'b0;
-      for (int j = 0; j < CANDIDATES; j++) begin
-        for (int m = j + 1; m < CANDIDATES; m++) begin
-          two_before = two_before | (same[j] & same[m]);
+        same[j] = ahead[i][j] & cand_valid[j] & |(cand_bank[j] & cand_bank[i]);
+        if (i >= PRESEL_LO && j >= PRESEL_LO) begin
+          same[j] = 1'b0;
         end
       end
-      second_in_bank[i] = |same;
-      bank_fit[i] = cand_valid[i] & ~two_before;
+      one_before[i] = |same;
+      two_before[i] = 1'b0;
+      for (int j = 0; j < CANDIDATES; j++) begin
+        for (int m = j + 1; m < CANDIDATES; m++) begin
+          two_before[i] = two_before[i] | (same[j] & same[m]);
+        end
+      end
+      fit[i] = cand_valid[i] & ~two_before[i];
     end
   end
 
-  // Lane limit and lane order. Each candidate counts the fitting candidates ahead of it, so the
-  // hold-back order costs no multiplexer after the count.
   always_comb begin
     for (int i = 0; i < CANDIDATES; i++) begin
-      logic [LANES:0] at_least;
-      lanes_before[i] = count_bits(ahead[i] & bank_fit);
-      at_least = {lanes_before[i], 1'b1};
-      cand_grant[i] = bank_fit[i] & ~lanes_before[i][LANES-1];
-      for (int k = 0; k < LANES; k++) begin
-        lane_pick[k][i] = cand_grant[i] & at_least[k] & ~lanes_before[i][k];
-      end
+      lanes_before[i] = count_bits(ahead[i] & fit);
+      room[i] = ~lanes_before[i][LANES-1];
+      cand_grant[i] = fit[i] & room[i];
     end
   end
 
-  // lanes
-  always_comb begin
-    lane_valid = '0;
-    lane_reg = '0;
-    lane_copy = '0;
-    for (int k = 0; k < LANES; k++) begin
-      for (int i = 0; i < CANDIDATES; i++) begin
-        lane_valid[k] = lane_valid[k] | lane_pick[k][i];
-        lane_reg[k] = lane_reg[k] | ({REG_W{lane_pick[k][i]}} & cand_reg[i]);
-        lane_copy[k] = lane_copy[k] | (lane_pick[k][i] & second_in_bank[i]);
-      end
-    end
-  end
+  assign fresh_grant = cand_grant[PRESEL_LO-1:FRESH_LO];
+  assign presel_grant = cand_grant[CANDIDATES-1:PRESEL_LO];
 
-  // bank read ports: the first lane of a bank reads copy a, the second copy b
+  // the read addresses are the rows of the first and second valid candidates of each bank and
+  // need no lane count, which only the read enables and the write cancel wait for. A dropped
+  // candidate keeps its place and reads nothing.
   always_comb begin
     read_a = '0;
     read_b = '0;
     raddr_a = '0;
     raddr_b = '0;
+    write_cancel = '0;
     for (int b = 0; b < BANKS; b++) begin
       for (int i = 0; i < CANDIDATES; i++) begin
-        logic in_bank;
-        logic pick_a;
-        logic pick_b;
-        in_bank = cand_grant[i] & (cand_reg[i][BANK_W-1:0] == BANK_W'(b));
-        pick_a = in_bank & ~second_in_bank[i];
-        pick_b = in_bank & second_in_bank[i];
-        read_a[b] = read_a[b] | pick_a;
-        read_b[b] = read_b[b] | pick_b;
-        raddr_a[b] = raddr_a[b] | ({ROW_W{pick_a}} & cand_reg[i][REG_W-1:BANK_W]);
-        raddr_b[b] = raddr_b[b] | ({ROW_W{pick_b}} & cand_reg[i][REG_W-1:BANK_W]);
+        logic first;
+        logic second;
+        first = cand_valid[i] & cand_bank[i][b] & ~one_before[i];
+        second = cand_valid[i] & cand_bank[i][b] & one_before[i] & ~two_before[i];
+        read_a[b] = read_a[b] | (first & room[i] & ~cand_drop[i]);
+        read_b[b] = read_b[b] | (second & room[i] & ~cand_drop[i]);
+        raddr_a[b] = raddr_a[b] | ({ROW_W{first}} & cand_reg[i][REG_W-1:BANK_W]);
+        raddr_b[b] = raddr_b[b] | ({ROW_W{second}} & cand_reg[i][REG_W-1:BANK_W]);
+        write_cancel[b] = write_cancel[b] | (cand_bank[i][b] & cand_append[i] & ~cand_drop[i] & cand_grant[i]);
       end
     end
   end
+
+  // lanes, in the order of the grants
+  always_comb begin
+    lane_valid = '0;
+    lane_reg = '0;
+    lane_copy = '0;
+    lane_bank = '0;
+    lane_append = '0;
+    for (int k = 0; k < LANES; k++) begin
+      for (int i = 0; i < CANDIDATES; i++) begin
+        logic [LANES:0] at_least;
+        logic pick;
+        at_least = {lanes_before[i], 1'b1};
+        pick = cand_grant[i] & at_least[k] & ~lanes_before[i][k] & ~cand_drop[i];
+        lane_valid[k] = lane_valid[k] | pick;
+        lane_reg[k] = lane_reg[k] | ({REG_W{pick}} & cand_reg[i]);
+        lane_copy[k] = lane_copy[k] | (pick & one_before[i]);
+        lane_bank[k] = lane_bank[k] | ({BANKS{pick}} & cand_bank[i]);
+        lane_append[k] = lane_append[k] | (pick & cand_append[i]);
+      end
+    end
+  end
+
+  assign cand_live = cand_grant & ~cand_drop;
 
 endmodule

@@ -10,11 +10,17 @@ module iq_link
   input  logic [GROUP-1:0][REG_W-1:0]                dst,
   input  logic [SOURCES-1:0]                         sb_ready,
   input  logic [SOURCES-1:0][FILL_W-1:0]             sb_fill,
+  input  logic [GROUP-1:0]                           prev_alloc_valid,
+  input  logic [GROUP-1:0][REG_W-1:0]                prev_alloc_reg,
+  input  logic [BANKS-1:0]                           prev_fill_valid,
+  input  logic [BANKS-1:0][4:0]                      prev_fill_row,
+  input  logic [BANKS-1:0][FILL_W-1:0]               prev_fill_value,
   input  logic [LANES-1:0]                           lane_valid,
   input  logic [LANES-1:0][REG_W-1:0]                lane_reg,
   input  logic [CAM_ENTRIES-1:0]                     cam_free,
+  output logic [SOURCES-1:0]                         now_ready,
+  output logic [SOURCES-1:0][FILL_W-1:0]             now_fill,
   output logic [SOURCES-1:0]                         ready,
-  output logic [SOURCES-1:0]                         late,
   output logic [SOURCES-1:0][1:0]                    kind,
   output logic [SOURCES-1:0][FILL_W-1:0]             slot,
   output logic [SOURCES-1:0]                         relink,
@@ -74,9 +80,38 @@ module iq_link
     end
   end
 
-  // classification
+  // scoreboard read of the previous cycle brought up to date
+  // The previous cycle's allocations, fill writes and lanes are applied in the scoreboard's own
+  // priority, so the result equals a read made in this cycle.
+  logic [SOURCES-1:0] alloc_hit;
   logic [SOURCES-1:0] lane_hit;
-  logic [SOURCES-1:0] waiting;
+  logic [SOURCES-1:0] fill_hit;
+  logic [SOURCES-1:0][FILL_W-1:0] fill_new;
+
+  always_comb begin
+    for (int j = 0; j < SOURCES; j++) begin
+      alloc_hit[j] = 1'b0;
+      for (int k = 0; k < GROUP; k++) begin
+        alloc_hit[j] = alloc_hit[j] | (prev_alloc_valid[k] & (prev_alloc_reg[k] == src[j]));
+      end
+      lane_hit[j] = 1'b0;
+      for (int l = 0; l < LANES; l++) begin
+        lane_hit[j] = lane_hit[j] | (lane_valid[l] & (lane_reg[l] == src[j]));
+      end
+      fill_hit[j] = prev_fill_valid[src[j][2:0]] & (prev_fill_row[src[j][2:0]] == src[j][7:3]);
+      fill_new[j] = prev_fill_value[src[j][2:0]];
+      now_ready[j] = ~alloc_hit[j] & (lane_hit[j] | sb_ready[j]);
+      if (fill_hit[j]) begin
+        now_fill[j] = fill_new[j];
+      end else if (alloc_hit[j]) begin
+        now_fill[j] = '0;
+      end else begin
+        now_fill[j] = sb_fill[j];
+      end
+    end
+  end
+
+  // classification
   logic [SOURCES-1:0] link;
   logic [SOURCES-1:0][FILL_W-1:0] base;
   logic [SOURCES-1:0][3:0] room;
@@ -86,15 +121,9 @@ module iq_link
 
   always_comb begin
     for (int j = 0; j < SOURCES; j++) begin
-      lane_hit[j] = 1'b0;
-      for (int l = 0; l < LANES; l++) begin
-        lane_hit[j] = lane_hit[j] | (lane_valid[l] & (lane_reg[l] == src[j]));
-      end
-      waiting[j] = exists[j] & ~intra[j] & ~sb_ready[j];
-      link[j] = (exists[j] & intra[j]) | (waiting[j] & ~lane_hit[j]);
-      late[j] = waiting[j] & lane_hit[j];
-      ready[j] = ~exists[j] | (~intra[j] & sb_ready[j]);
-      base[j] = intra[j] ? '0 : sb_fill[j];
+      link[j] = exists[j] & (intra[j] | ~now_ready[j]);
+      ready[j] = ~exists[j] | (~intra[j] & now_ready[j]);
+      base[j] = intra[j] ? '0 : now_fill[j];
       room[j] = (older[j] >= 4'(SLOTS)) ? '0 : 4'(SLOTS) - older[j];
       full[j] = 4'(base[j]) >= room[j];
       slot[j] = base[j] + older[j][FILL_W-1:0];

@@ -1,5 +1,5 @@
 module iq_payload #(
-  parameter int ENTRIES = 40
+  parameter int ENTRIES = 32
 ) (
   input  logic                      clk,
   // payload flops carry no reset, since entry validity is kept with the entry state
@@ -11,7 +11,7 @@ module iq_payload #(
   input  logic [3:0][5:0]           d1_alloc_idx,
   input  logic [3:0][70:0]          d1_alloc_payload,
   input  logic [3:0][ENTRIES-1:0]   p_grant,
-  output logic [3:0][70:0]          w1_read
+  output logic [3:0][70:0]          p_read
 );
 
   logic [ENTRIES-1:0][70:0] payload;
@@ -49,12 +49,12 @@ module iq_payload #(
     assign payload[e] = stored;
   end
 
-  // read ports
+  // read ports, a flat AND-OR of the one-hot grant of this cycle
   always_comb begin
     for (int p = 0; p < 4; p++) begin
-      w1_read[p] = '0;
+      p_read[p] = '0;
       for (int e = 0; e < ENTRIES; e++) begin
-        w1_read[p] = w1_read[p] | ({71{p_grant[p][e]}} & payload[e]);
+        p_read[p] = p_read[p] | ({71{p_grant[p][e]}} & payload[e]);
       end
     end
   end

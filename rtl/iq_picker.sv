@@ -1,5 +1,5 @@
 module iq_picker #(
-  parameter int ENTRIES = 40
+  parameter int ENTRIES = 32
 ) (
   input  logic [ENTRIES-1:0]              request,
   input  logic [ENTRIES-1:0][ENTRIES-1:0] older,

@@ -1,7 +1,7 @@
 module iq_relink
   import iq_pkg::*;
 #(
-  parameter int ENTRIES = 40
+  parameter int ENTRIES = 32
 ) (
   input  logic                          clk,
   input  logic                          rst_n,
@@ -14,7 +14,8 @@ module iq_relink
   output logic [SOURCES-1:0]            record_valid,
   output logic [SOURCES-1:0][REG_W-1:0] record_reg,
   output logic [GROUP-1:0][IDX_W-1:0]   record_idx,
-  output logic                          pause
+  output logic                          pause,
+  output logic                          pause_next
 );
 
   // record j holds source j of the group
@@ -40,14 +41,16 @@ module iq_relink
     end
   end
 
-  // The pause is registered so that a cam shortage never stalls d1 in its own cycle.
+  assign pause_next = |valid_next;
+
+  // The pause is registered so that a cam shortage never stalls d1b in its own cycle.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       record_valid <= '0;
       pause <= 1'b0;
     end else begin
       record_valid <= valid_next;
-      pause <= |valid_next;
+      pause <= pause_next;
     end
   end
 

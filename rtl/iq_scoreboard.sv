@@ -18,57 +18,119 @@ module iq_scoreboard
   input  logic [BANKS-1:0][$clog2(ROWS)-1:0] fill_row,
   input  logic [BANKS-1:0][FILL_W-1:0] fill_value,
 
-  input  logic [7:0] walk_valid,
-  input  logic [7:0][REG_W-1:0] walk_reg,
-  input  logic [7:0][FILL_W-1:0] walk_slot,
+  input  logic [BANKS-1:0] walk_valid,
+  input  logic [BANKS-1:0][$clog2(ROWS)-1:0] walk_row,
+  input  logic [BANKS-1:0][FILL_W-1:0] walk_slot,
 
   input  logic [LANES-1:0] lane_valid,
   input  logic [LANES-1:0][REG_W-1:0] lane_reg
 );
 
-  localparam int WALKS = 8;
+  localparam int BANK_W = $clog2(BANKS);
+  localparam int ROW_W = $clog2(ROWS);
   localparam int HALF = 2 ** (REG_W / 2);
+  localparam int PAIRS = REGS / 2;
+  localparam logic [FILL_W-1:0] READY = '1;
 
-  logic [REGS-1:0] ready_q;
-  logic [REGS-1:0] ready_d;
-  logic [REGS-1:0][FILL_W-1:0] fill_q;
-  logic [REGS-1:0][FILL_W-1:0] fill_d;
-  logic [WALKS-1:0] walk_lowest;
+  // a register holds its fill count (0 to 5) while it waits and READY once performed
+  logic [REGS-1:0][FILL_W-1:0] state_q;
+  logic [REGS-1:0][FILL_W-1:0] state_d;
+
+  // lanes are registered here and mark their registers one cycle later, which keeps the decode off
+  // the lane choice. Reads see them at once through a bypass. A lane whose register was allocated
+  // in its own cycle is dropped, because the allocation wins.
+  logic [LANES-1:0] lane_q;
+  logic [LANES-1:0][REG_W-1:0] lane_reg_q;
+  logic [GROUP-1:0] alloc_q;
+  logic [GROUP-1:0][REG_W-1:0] alloc_reg_q;
+  logic [LANES-1:0] lane_live;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      lane_q <= '0;
+      alloc_q <= '0;
+    end else begin
+      lane_q <= lane_valid;
+      alloc_q <= alloc_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    lane_reg_q <= lane_reg;
+    alloc_reg_q <= alloc_reg;
+  end
+
+  always_comb begin
+    for (int k = 0; k < LANES; k++) begin
+      logic allocated;
+      allocated = 1'b0;
+      for (int g = 0; g < GROUP; g++) begin
+        allocated = allocated | (alloc_q[g] & (alloc_reg_q[g] == lane_reg_q[k]));
+      end
+      lane_live[k] = lane_q[k] & ~allocated;
+    end
+  end
+
+  // a read picks a pair of registers one-hot by the upper seven address bits and one of the pair by
+  // the lowest, which synthesizes smaller than an indexed read
+  function automatic logic [FILL_W-1:0] read(input logic [REGS-1:0][FILL_W-1:0] state, input logic [REG_W-1:0] address);
+    logic [PAIRS-1:0] pair;
+    logic [FILL_W-1:0] data;
+    pair = PAIRS'(1) << address[REG_W-1:1];
+    data = '0;
+    for (int p = 0; p < PAIRS; p++) begin
+      logic [FILL_W-1:0] half;
+      half = address[0] ? state[2*p+1] : state[2*p];
+      data = data | ({FILL_W{pair[p]}} & half);
+    end
+    return data;
+  endfunction
 
   // read ports
   always_comb begin
     for (int j = 0; j < SOURCES; j++) begin
-      d1_ready[j] = ready_q[d1_raddr[j]];
-      d1_fill[j] = fill_q[d1_raddr[j]];
+      logic [FILL_W-1:0] code;
+      logic bypass;
+      code = read(state_q, d1_raddr[j]);
+      bypass = 1'b0;
+      for (int k = 0; k < LANES; k++) begin
+        bypass = bypass | (lane_live[k] & (lane_reg_q[k] == d1_raddr[j]));
+      end
+      d1_ready[j] = (&code[FILL_W-1:1]) | bypass;
+      d1_fill[j] = code;
     end
     for (int k = 0; k < LANES; k++) begin
-      w1_fill[k] = fill_q[w1_raddr[k]];
+      w1_fill[k] = read(state_q, w1_raddr[k]);
     end
   end
 
-  // Walk ports that name one register are reduced to the one with the lowest slot first, so that
-  // each register sees at most one walk value and needs a single compare against its fill.
+  // one row write a bank. Dispatch writes fill counts and the flush walk lowers them, never in one
+  // cycle, and the walk reads the row's count here to write only a lower one. A performed register
+  // keeps READY under a row write, as a separate ready bit would.
+  logic [BANKS-1:0] port_valid;
+  logic [BANKS-1:0][ROWS-1:0] port_hit;
+  logic [BANKS-1:0][FILL_W-1:0] port_value;
+
   always_comb begin
-    for (int k = 0; k < WALKS; k++) begin
-      walk_lowest[k] = walk_valid[k];
-      for (int m = 0; m < WALKS; m++) begin
-        if (m != k && walk_valid[m] && walk_reg[m] == walk_reg[k]) begin
-          if (walk_slot[m] < walk_slot[k] || (walk_slot[m] == walk_slot[k] && m < k)) begin
-            walk_lowest[k] = 1'b0;
-          end
-        end
-      end
+    for (int b = 0; b < BANKS; b++) begin
+      logic [FILL_W-1:0] walk_code;
+      logic [ROW_W-1:0] row;
+      logic lower;
+      walk_code = state_q[{walk_row[b], BANK_W'(b)}];
+      lower = walk_valid[b] & (walk_slot[b] < walk_code);
+      port_valid[b] = fill_valid[b] | lower;
+      row = fill_valid[b] ? fill_row[b] : walk_row[b];
+      port_value[b] = fill_valid[b] ? fill_value[b] : walk_slot[b];
+      port_hit[b] = {ROWS{port_valid[b]}} & (ROWS'(1) << row);
     end
   end
 
-  // Register decoders are split into the high and low halves of the register number, so each
-  // register needs a two-input gate a port instead of a full compare.
+  // register decoders split the register number into halves, so each register needs a two-input
+  // gate a port instead of a full compare
   logic [GROUP-1:0][HALF-1:0] alloc_high;
   logic [GROUP-1:0][HALF-1:0] alloc_low;
   logic [LANES-1:0][HALF-1:0] lane_high;
   logic [LANES-1:0][HALF-1:0] lane_low;
-  logic [WALKS-1:0][HALF-1:0] walk_high;
-  logic [WALKS-1:0][HALF-1:0] walk_low;
 
   always_comb begin
     for (int k = 0; k < GROUP; k++) begin
@@ -76,22 +138,17 @@ module iq_scoreboard
       alloc_low[k] = HALF'(1) << alloc_reg[k][REG_W/2-1:0];
     end
     for (int k = 0; k < LANES; k++) begin
-      lane_high[k] = {HALF{lane_valid[k]}} & (HALF'(1) << lane_reg[k][REG_W-1:REG_W/2]);
-      lane_low[k] = HALF'(1) << lane_reg[k][REG_W/2-1:0];
-    end
-    for (int k = 0; k < WALKS; k++) begin
-      walk_high[k] = {HALF{walk_lowest[k]}} & (HALF'(1) << walk_reg[k][REG_W-1:REG_W/2]);
-      walk_low[k] = HALF'(1) << walk_reg[k][REG_W/2-1:0];
+      lane_high[k] = {HALF{lane_live[k]}} & (HALF'(1) << lane_reg_q[k][REG_W-1:REG_W/2]);
+      lane_low[k] = HALF'(1) << lane_reg_q[k][REG_W/2-1:0];
     end
   end
 
-  // next state
+  // next state: allocation, then lane, then the row write
   for (genvar r = 0; r < REGS; r++) begin : g_reg
+    localparam int BANK = r % BANKS;
+    localparam int ROW = r / BANKS;
     logic alloc_hit;
     logic lane_hit;
-    logic append_hit;
-    logic walk_hit;
-    logic [FILL_W-1:0] walk_to;
 
     always_comb begin
       alloc_hit = 1'b0;
@@ -104,45 +161,24 @@ module iq_scoreboard
         lane_hit = lane_hit | (lane_high[k][r / HALF] & lane_low[k][r % HALF]);
       end
 
-      append_hit = fill_valid[r % BANKS] & (fill_row[r % BANKS] == $clog2(ROWS)'(r / BANKS));
-
-      walk_hit = 1'b0;
-      walk_to = '0;
-      for (int k = 0; k < WALKS; k++) begin
-        logic hit;
-        hit = walk_high[k][r / HALF] & walk_low[k][r % HALF];
-        walk_hit = walk_hit | hit;
-        walk_to = walk_to | ({FILL_W{hit}} & walk_slot[k]);
+      state_d[r] = state_q[r];
+      if (port_hit[BANK][ROW] && !(&state_q[r][FILL_W-1:1])) begin
+        state_d[r] = port_value[BANK];
       end
-
-      ready_d[r] = ready_q[r];
       if (lane_hit) begin
-        ready_d[r] = 1'b1;
+        state_d[r] = READY;
       end
       if (alloc_hit) begin
-        ready_d[r] = 1'b0;
-      end
-
-      fill_d[r] = fill_q[r];
-      if (walk_hit && walk_to < fill_q[r]) begin
-        fill_d[r] = walk_to;
-      end
-      if (alloc_hit) begin
-        fill_d[r] = '0;
-      end
-      if (append_hit) begin
-        fill_d[r] = fill_value[r % BANKS];
+        state_d[r] = port_hit[BANK][ROW] & fill_valid[BANK] ? port_value[BANK] : '0;
       end
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      ready_q <= '1;
-      fill_q <= '0;
+      state_q <= {REGS{READY}};
     end else begin
-      ready_q <= ready_d;
-      fill_q <= fill_d;
+      state_q <= state_d;
     end
   end
 

@@ -1,7 +1,7 @@
 module iq_wakeup
   import iq_pkg::*;
 #(
-  parameter int ENTRIES = 40
+  parameter int ENTRIES = 32
 ) (
   input  logic clk,
   input  logic rst_n,
@@ -37,14 +37,13 @@ module iq_wakeup
   input  logic [GROUP-1:0] d1_sb_alloc_valid,
   input  logic [GROUP-1:0][REG_W-1:0] d1_sb_alloc_reg,
 
-  input  logic [GROUP-1:0] d0_head_dst_valid,
-  input  logic [GROUP-1:0][REG_W-1:0] d0_head_dst,
-
   output logic [LANES-1:0] w1_lane_valid,
   output logic [LANES-1:0][REG_W-1:0] w1_lane_reg,
   output logic [LANES-1:0][REG_W-1:0] w1_sb_raddr,
   input  logic [LANES-1:0][FILL_W-1:0] w1_sb_fill,
 
+  output logic [LANES-1:0] w2_lane_valid,
+  output logic [LANES-1:0][REG_W-1:0] w2_lane_reg,
   output logic [ENTRIES-1:0] w2_wake0,
   output logic [ENTRIES-1:0] w2_wake1,
   output logic hold_single
@@ -60,6 +59,10 @@ module iq_wakeup
   // fresh completion tags: alu0, alu1, fp, ld
   logic [FRESH-1:0] fresh_valid_q;
   logic [FRESH-1:0][REG_W-1:0] fresh_reg_q;
+  logic [FRESH-1:0][BANKS-1:0] fresh_bank_q;
+  logic [FRESH-1:0][REG_W-1:0] fresh_pins;
+
+  assign fresh_pins = {ld_tag, fp_tag, alu_tag};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -70,35 +73,51 @@ module iq_wakeup
   end
 
   always_ff @(posedge clk) begin
-    fresh_reg_q <= {ld_tag, fp_tag, alu_tag};
+    fresh_reg_q <= fresh_pins;
+    for (int i = 0; i < FRESH; i++) begin
+      fresh_bank_q[i] <= BANKS'(1) << fresh_pins[i][BANK_W-1:0];
+    end
   end
 
-  // single-cycle lanes, dropped when a flush removes their uop
-  logic [SINGLES-1:0] single_valid;
+  // a single-cycle lane whose uop a flush removed keeps its place in the lane choice but performs
+  // nothing, which keeps the age compare off the lane choice
+  logic [SINGLES-1:0] single_drop;
+  logic [SINGLES-1:0][BANKS-1:0] single_bank;
 
   always_comb begin
     for (int i = 0; i < SINGLES; i++) begin
-      single_valid[i] = p_lane_valid[i]
-                      & ~(flush1_valid & younger(p_lane_rob[i], flush1_rob))
-                      & ~(flush2_valid & younger(p_lane_rob[i], flush2_rob));
+      single_drop[i] = (flush1_valid & younger(p_lane_rob[i], flush1_rob))
+                     | (flush2_valid & younger(p_lane_rob[i], flush2_rob));
+      single_bank[i] = BANKS'(1) << p_lane_reg[i][BANK_W-1:0];
     end
   end
 
   // candidates: single-cycle lanes, fresh tags, preselected registers
   logic [LANES-1:0] presel_valid;
   logic [LANES-1:0][REG_W-1:0] presel_reg;
+  logic [LANES-1:0][BANKS-1:0] presel_bank;
+  logic [LANES-1:0] presel_drop;
   logic [CANDIDATES-1:0] cand_valid;
   logic [CANDIDATES-1:0][REG_W-1:0] cand_reg;
-  logic [CANDIDATES-1:0] cand_grant;
+  logic [CANDIDATES-1:0][BANKS-1:0] cand_bank;
+  logic [CANDIDATES-1:0] cand_drop;
+  logic [CANDIDATES-1:0] cand_append;
+  logic [BANKS-1:0] write_cancel;
+  logic [FRESH-1:0] fresh_grant;
+  logic [LANES-1:0] presel_grant;
   logic [LANES-1:0] lane_copy;
-  logic [LANES-1:0][CANDIDATES-1:0] lane_pick;
+  logic [LANES-1:0][BANKS-1:0] lane_bank;
+  logic [LANES-1:0] lane_append;
+  logic [CANDIDATES-1:0] cand_live;
   logic [BANKS-1:0] read_a;
   logic [BANKS-1:0] read_b;
   logic [BANKS-1:0][ROW_W-1:0] raddr_a;
   logic [BANKS-1:0][ROW_W-1:0] raddr_b;
 
-  assign cand_valid = {presel_valid, fresh_valid_q, single_valid};
+  assign cand_valid = {presel_valid, fresh_valid_q, p_lane_valid};
   assign cand_reg = {presel_reg, fresh_reg_q, p_lane_reg};
+  assign cand_bank = {presel_bank, fresh_bank_q, single_bank};
+  assign cand_drop = {presel_drop, {FRESH{1'b0}}, single_drop};
 
   iq_lane_select #(
     .SINGLES(SINGLES),
@@ -107,12 +126,19 @@ module iq_wakeup
   ) u_lane_select (
     .cand_valid(cand_valid),
     .cand_reg(cand_reg),
+    .cand_bank(cand_bank),
+    .cand_drop(cand_drop),
+    .cand_append(cand_append),
     .presel_first(hold_single),
-    .cand_grant(cand_grant),
+    .fresh_grant(fresh_grant),
+    .presel_grant(presel_grant),
     .lane_valid(w1_lane_valid),
     .lane_reg(w1_lane_reg),
     .lane_copy(lane_copy),
-    .lane_pick(lane_pick),
+    .lane_bank(lane_bank),
+    .lane_append(lane_append),
+    .cand_live(cand_live),
+    .write_cancel(write_cancel),
     .read_a(read_a),
     .raddr_a(raddr_a),
     .read_b(read_b),
@@ -123,15 +149,15 @@ module iq_wakeup
   iq_pending u_pending (
     .clk(clk),
     .rst_n(rst_n),
-    .w1_set_valid(fresh_valid_q & ~cand_grant[SINGLES+FRESH-1:SINGLES]),
+    .w1_set_valid(fresh_valid_q & ~fresh_grant),
     .w1_set_reg(fresh_reg_q),
-    .w1_presel_grant(cand_grant[CANDIDATES-1:SINGLES+FRESH]),
+    .w1_presel_grant(presel_grant),
     .d1_clear_valid(d1_sb_alloc_valid),
     .d1_clear_reg(d1_sb_alloc_reg),
-    .d0_head_dst_valid(d0_head_dst_valid),
-    .d0_head_dst(d0_head_dst),
     .presel_valid(presel_valid),
     .presel_reg(presel_reg),
+    .presel_bank(presel_bank),
+    .presel_drop(presel_drop),
     .hold_single(hold_single)
   );
 
@@ -155,32 +181,29 @@ module iq_wakeup
     d2_ptr <= d1_app_ptr;
   end
 
-  // An append to the row that a lane reads in this cycle is not written: the lane takes the
-  // appended pointers into W2 instead, so the macro never sees a read and a write of one row.
-  // The row compare is made for every candidate, ahead of the lane choice.
-  logic [CANDIDATES-1:0] cand_append;
-  logic [CANDIDATES-1:0][SLOTS-1:0] cand_append_mask;
-  logic [BANKS-1:0] d2_cancel;
+  // an append to a row that a lane reads in this cycle is not written, and the lane takes the
+  // appended pointers into W2 instead, so no macro is read and written at one row in one cycle
   logic [BANKS-1:0] bank_wen;
   logic [BANKS-1:0][WORD_W-1:0] bank_wdata;
   logic [BANKS-1:0][WORD_W-1:0] bank_wmask;
 
   always_comb begin
     for (int i = 0; i < CANDIDATES; i++) begin
-      logic [BANK_W-1:0] bank;
-      bank = cand_reg[i][BANK_W-1:0];
-      cand_append[i] = d2_valid[bank] & (d2_row[bank] == cand_reg[i][REG_W-1:BANK_W]);
-      cand_append_mask[i] = {SLOTS{cand_append[i]}} & d2_mask[bank];
+      logic [ROW_W-1:0] row;
+      logic valid;
+      row = '0;
+      valid = 1'b0;
+      for (int b = 0; b < BANKS; b++) begin
+        row = row | ({ROW_W{cand_bank[i][b]}} & d2_row[b]);
+        valid = valid | (cand_bank[i][b] & d2_valid[b]);
+      end
+      cand_append[i] = valid & (row == cand_reg[i][REG_W-1:BANK_W]);
     end
   end
 
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
-      d2_cancel[b] = 1'b0;
-      for (int i = 0; i < CANDIDATES; i++) begin
-        d2_cancel[b] = d2_cancel[b] | (cand_grant[i] & cand_append[i] & (cand_reg[i][BANK_W-1:0] == BANK_W'(b)));
-      end
-      bank_wen[b] = d2_valid[b] & ~d2_cancel[b];
+      bank_wen[b] = d2_valid[b] & ~write_cancel[b];
       bank_wdata[b] = {{(WORD_W-ROW_USED){1'b0}}, d2_ptr[b]};
       bank_wmask[b] = {{(WORD_W-ROW_USED){1'b1}}, {ROW_USED{1'b0}}};
       for (int s = 0; s < SLOTS; s++) begin
@@ -216,59 +239,87 @@ module iq_wakeup
     );
   end
 
-  // W2 lane registers
+  // W2 lane registers, with the appended pointers of a cancelled write
   logic [LANES-1:0][SLOTS-1:0] lane_cancel_mask;
   logic [LANES-1:0][SLOTS-1:0][PTR_W-1:0] lane_cancel_ptr;
-  logic [LANES-1:0] w2_valid;
-  logic [LANES-1:0][REG_W-1:0] w2_reg;
   logic [LANES-1:0] w2_copy;
+  logic [LANES-1:0][BANKS-1:0] w2_bank;
   logic [LANES-1:0][SLOTS-1:0] w2_cancel_mask;
   logic [LANES-1:0][SLOTS-1:0][PTR_W-1:0] w2_cancel_ptr;
 
   always_comb begin
     for (int k = 0; k < LANES; k++) begin
-      lane_cancel_mask[k] = '0;
-      for (int i = 0; i < CANDIDATES; i++) begin
-        lane_cancel_mask[k] = lane_cancel_mask[k] | ({SLOTS{lane_pick[k][i]}} & cand_append_mask[i]);
+      logic [SLOTS-1:0] mask;
+      mask = '0;
+      lane_cancel_ptr[k] = '0;
+      for (int b = 0; b < BANKS; b++) begin
+        mask = mask | ({SLOTS{lane_bank[k][b]}} & d2_mask[b]);
+        lane_cancel_ptr[k] = lane_cancel_ptr[k] | ({SLOTS*PTR_W{lane_bank[k][b]}} & d2_ptr[b]);
       end
-      lane_cancel_ptr[k] = d2_ptr[w1_lane_reg[k][BANK_W-1:0]];
+      lane_cancel_mask[k] = {SLOTS{lane_append[k]}} & mask;
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      w2_valid <= '0;
+      w2_lane_valid <= '0;
     end else begin
-      w2_valid <= w1_lane_valid;
+      w2_lane_valid <= w1_lane_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    w2_reg <= w1_lane_reg;
+    w2_lane_reg <= w1_lane_reg;
     w2_copy <= lane_copy;
+    w2_bank <= lane_bank;
     w2_cancel_mask <= lane_cancel_mask;
     w2_cancel_ptr <= lane_cancel_ptr;
   end
 
-  // The fill count is read in W2 rather than in W1, which keeps the 256-way read off the lane
-  // choice. Nothing appends to a register in the cycle of its lane (dispatch bypasses it), so the
-  // count is the same, except that a walk or an allocation in that cycle may have lowered it.
-  assign w1_sb_raddr = w2_reg;
+  // the fill count is read in W2, away from the lane choice, so it already counts the appends that
+  // dispatch made in the lane's W1 cycle after the row was read. Those slots, now in the D2
+  // registers, are left out here, and the entries wake their consumers from the lane.
+  assign w1_sb_raddr = w2_lane_reg;
 
-  // W2 decode of the slots below the fill count
+  logic [LANES-1:0][SLOTS-1:0] w2_late_mask;
+
+  always_comb begin
+    for (int k = 0; k < LANES; k++) begin
+      logic valid;
+      logic [ROW_W-1:0] row;
+      logic [SLOTS-1:0] mask;
+      valid = 1'b0;
+      row = '0;
+      mask = '0;
+      for (int b = 0; b < BANKS; b++) begin
+        valid = valid | (w2_bank[k][b] & d2_valid[b]);
+        row = row | ({ROW_W{w2_bank[k][b]}} & d2_row[b]);
+        mask = mask | ({SLOTS{w2_bank[k][b]}} & d2_mask[b]);
+      end
+      w2_late_mask[k] = {SLOTS{valid & (row == w2_lane_reg[k][REG_W-1:BANK_W])}} & mask;
+    end
+  end
+
+  // W2 decode of the slots below the fill count, none for a register that reads ready
   logic [ENTRIES-1:0] row_wake0;
   logic [ENTRIES-1:0] row_wake1;
+  logic [LANES-1:0] performed;
 
   always_comb begin
     row_wake0 = '0;
     row_wake1 = '0;
     for (int k = 0; k < LANES; k++) begin
       logic [WORD_W-1:0] word;
-      word = macro_rdata[w2_reg[k][BANK_W-1:0]][w2_copy[k]];
+      performed[k] = &w1_sb_fill[k][FILL_W-1:1];
+      word = '0;
+      for (int b = 0; b < BANKS; b++) begin
+        word = word | ({WORD_W{w2_bank[k][b] & ~w2_copy[k]}} & macro_rdata[b][0]);
+        word = word | ({WORD_W{w2_bank[k][b] & w2_copy[k]}} & macro_rdata[b][1]);
+      end
       for (int s = 0; s < SLOTS; s++) begin
         logic slot_on;
         logic [PTR_W-1:0] pointer;
-        slot_on = w2_valid[k] & (FILL_W'(s) < w1_sb_fill[k]);
+        slot_on = w2_lane_valid[k] & (FILL_W'(s) < w1_sb_fill[k]) & ~performed[k] & ~w2_late_mask[k][s];
         pointer = w2_cancel_mask[k][s] ? w2_cancel_ptr[k][s] : word[s*PTR_W +: PTR_W];
         for (int e = 0; e < ENTRIES; e++) begin
           logic hit;
@@ -296,8 +347,10 @@ module iq_wakeup
     .d1_side(d1_cam_side),
     .free(cam_free),
     .flush_kill(flush_kill),
-    .w1_grant(cand_grant),
+    .w1_live(cand_live),
     .w1_reg(cand_reg),
+    .w2_lane_valid(w2_lane_valid),
+    .w2_lane_reg(w2_lane_reg),
     .w2_wake0(cam_wake0),
     .w2_wake1(cam_wake1)
   );
