@@ -42,7 +42,7 @@ include flow/layout.mk
 
 EQUIV_NETLIST ?= $(GLOBAL_PLACED_NETLIST)
 
-.PHONY: all lint bench synth place equiv signoff ci FORCE
+.PHONY: all lint bench synth place layout equiv signoff ci FORCE
 all: synth
 
 $(LIB_DIR)/%.lib: $(PLATFORM_DIR)/lib/NLDM/%.lib.gz
@@ -108,6 +108,9 @@ $(NETLIST): $(STAMPS)/synth.sha | $(SYNTH_LIBS)
 # layout through detailed placement
 place: $(DETAIL_PLACED_DEF)
 
+# layout through routing: final database, GDS, clock latency reports and picture
+layout: $(LAYOUT_RESULTS)
+
 # equivalence of the last netlist of the flow with the RTL
 equiv: $(BUILD)/equiv/passed
 
@@ -126,8 +129,94 @@ FINAL_GDS ?= $(BUILD)/base/final.gds
 signoff: $(NETLIST) $(FINAL_DEF) $(FINAL_GDS)
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS)
 
+# netlist checks of our own, on the routed netlist
+LAST_NETLIST ?= $(BUILD_DIR)/final.v
+SCAN_REPORT := $(BUILD_DIR)/scan_chains.rpt
+SCAN_SIM_DIR := $(BUILD_DIR)/scan_sim
+SCAN_BENCH := +incdir+tests/common tests/scan/scan_shift_tb.sv
+RESET_SIM_DIR := $(BUILD)/reset_sim
+RESET_BENCH := +incdir+tests/common tests/reset/reset_x_tb.sv +period_ns=$(PERIOD_NS)
+BENCH_SOURCES := $(filter %.sv,$(SCAN_BENCH) $(RESET_BENCH)) $(wildcard tests/common/*.svh)
+SLVT_LIMIT_PCT := 25
+STDCELL_MODELS := $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*_RVT_TT_*.v) $(PLATFORM_DIR)/verilog/stdcell/empty.v
+SEQ_MODELS := $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_*.v)
+
+# the kit models only RVT cells, so the simulated copy of a netlist takes each LVT and SLVT cell as its RVT twin
+rvt_copy = sed -E 's/_ASAP7_75t_(L|SL) /_ASAP7_75t_R /' $(1) > $(2)
+
+# one +chainN=LENGTH for each chain of the report, counting scan flops and not the lockup latch
+scan_lengths = awk -F'\t' '$$2 ~ /^[0-9]+$$/ {n[$$1]++} END {for (c in n) printf "+chain%s=%d\n", c, n[c]}' $(1)
+
+.PHONY: scan-sim scan-sim-fails reset-sim reset-sim-fails slvt slvt-fails
+
+# scan shift through every chain
+scan-sim: $(SCAN_SIM_DIR)/passed
+
+$(call stage_stamp,scan_sim): FORCE | $(LAST_NETLIST) $(SCAN_REPORT)
+	@$(PYTHON) scripts/stamp.py $@ --text $(LAST_NETLIST) $(LAST_NETLIST) $(SCAN_REPORT)
+
+$(SCAN_SIM_DIR)/netlist.v: $(call stage_stamp,scan_sim)
+	@mkdir -p $(@D)
+	$(call rvt_copy,$(LAST_NETLIST),$@)
+
+$(SCAN_SIM_DIR)/passed: $(SCAN_SIM_DIR)/netlist.v $(BENCH_SOURCES)
+	printf '%s\n' $(STDCELL_MODELS) $(MACRO_MODELS) $< $(SCAN_BENCH) > $(@D)/files.f
+	$(call scan_lengths,$(SCAN_REPORT)) >> $(@D)/files.f
+	$(call gate_sim,scan_shift_tb,$(@D)/files.f,$(@D)/sim.log)
+	grep -E '^chain|^SCAN' $(@D)/sim.log
+	touch $@
+
+# the simulation must fail once the first flops of chains 0 and 1 take each other's scan input
+scan-sim-fails: $(SCAN_SIM_DIR)/netlist.v $(BENCH_SOURCES)
+	@mkdir -p $(SCAN_SIM_DIR)/swapped
+	$(PYTHON) scripts/swap_scan_inputs.py --report $(SCAN_REPORT) --chains 0 1 $< $(SCAN_SIM_DIR)/swapped/netlist.v
+	printf '%s\n' $(STDCELL_MODELS) $(MACRO_MODELS) $(SCAN_SIM_DIR)/swapped/netlist.v $(SCAN_BENCH) > $(SCAN_SIM_DIR)/swapped/files.f
+	$(call scan_lengths,$(SCAN_REPORT)) >> $(SCAN_SIM_DIR)/swapped/files.f
+	if $(call gate_sim_run,scan_shift_tb,$(SCAN_SIM_DIR)/swapped/files.f,$(SCAN_SIM_DIR)/swapped/sim.log); then \
+		echo "scan simulation passed with two chains exchanged"; exit 1; fi
+	grep -E '^chain [01]:|SCAN FAIL' $(SCAN_SIM_DIR)/swapped/sim.log
+
+# four-state reset of the RTL and of the synthesized netlist
+reset-sim: $(RESET_SIM_DIR)/rtl.passed $(RESET_SIM_DIR)/netlist.passed
+
+$(RESET_SIM_DIR)/rtl.passed: $(STAMPS)/rtl.sha $(BENCH_SOURCES)
+	@mkdir -p $(@D)
+	printf '%s\n' $(SEQ_MODELS) $(MACRO_MODELS) $(RTL) $(RESET_BENCH) > $(@D)/rtl.f
+	$(call sim,reset_x_tb,$(@D)/rtl.f,,$(@D)/rtl.log)
+	grep '^RESET' $(@D)/rtl.log
+	touch $@
+
+$(RESET_SIM_DIR)/netlist.passed: $(NETLIST) $(BENCH_SOURCES)
+	@mkdir -p $(@D)
+	$(call rvt_copy,$<,$(@D)/netlist.v)
+	printf '%s\n' $(STDCELL_MODELS) $(MACRO_MODELS) $(@D)/netlist.v $(RESET_BENCH) > $(@D)/netlist.f
+	$(call gate_sim,reset_x_tb,$(@D)/netlist.f,$(@D)/netlist.log)
+	grep '^RESET' $(@D)/netlist.log
+	touch $@
+
+# the simulation must fail on a copy of the credit counter whose registers have lost their reset
+RESET_BROKEN := rtl/iq_credit.sv
+RESET_BROKEN_COPY := $(RESET_SIM_DIR)/broken/$(notdir $(RESET_BROKEN))
+
+reset-sim-fails: $(STAMPS)/rtl.sha $(BENCH_SOURCES)
+	@mkdir -p $(RESET_SIM_DIR)/broken
+	sed "s/if (!rst_n)/if (!1'b1)/" $(RESET_BROKEN) > $(RESET_BROKEN_COPY)
+	! cmp -s $(RESET_BROKEN) $(RESET_BROKEN_COPY)
+	printf '%s\n' $(SEQ_MODELS) $(MACRO_MODELS) $(patsubst $(RESET_BROKEN),$(RESET_BROKEN_COPY),$(RTL)) $(RESET_BENCH) \
+		> $(RESET_SIM_DIR)/broken/rtl.f
+	if $(call sim_run,reset_x_tb,$(RESET_SIM_DIR)/broken/rtl.f,,$(RESET_SIM_DIR)/broken/rtl.log); then \
+		echo "reset simulation passed without the credit reset"; exit 1; fi
+	grep -E '^clk cycle|RESET FAIL' $(RESET_SIM_DIR)/broken/rtl.log
+
+# share of SLVT cells
+slvt: $(LAST_NETLIST)
+	$(PYTHON) scripts/vt_share.py --limit-pct $(SLVT_LIMIT_PCT) $<
+
+slvt-fails:
+	! $(PYTHON) scripts/vt_share.py --limit-pct $(SLVT_LIMIT_PCT) tests/cases/slvt_over_limit.v
+
 # continuous integration
-CI_STEPS := ci-signoff ci-place ci-placed ci-equiv ci-early ci-floorplan
+CI_STEPS := ci-signoff ci-mutants ci-place ci-placed ci-equiv ci-early ci-floorplan
 CI_DIR := $(BUILD)/ci
 .PHONY: $(CI_STEPS)
 
@@ -144,6 +233,10 @@ ci:
 
 ci-signoff:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench -j $(THREADS)
+
+# mutants need only the sources, so they run ahead of the layout and keep a report of their own
+ci-mutants:
+	signoff run $(SIGNOFF_CONFIG) --only mutants --out $(CI_DIR)/mutants -j $(THREADS)
 
 ci-place: $(GLOBAL_PLACED_DEF)
 

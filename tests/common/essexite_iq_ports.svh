@@ -1,0 +1,57 @@
+logic clk;
+logic reg_clk;
+logic rst_n;
+logic reg_rst_n;
+logic [3:0] disp_valid;
+logic [7:0] disp_class;
+logic [3:0] disp_single;
+logic [39:0] disp_func;
+logic [3:0] disp_dst_valid;
+logic [31:0] disp_dst;
+logic [3:0] disp_src0_valid;
+logic [31:0] disp_src0;
+logic [3:0] disp_src1_valid;
+logic [31:0] disp_src1;
+logic [79:0] disp_imm;
+logic [31:0] disp_rob;
+logic [23:0] disp_lsq;
+logic [2:0] disp_credit;
+logic [3:0] iss_valid;
+logic [39:0] iss_func;
+logic [3:0] iss_dst_valid;
+logic [31:0] iss_dst;
+logic [3:0] iss_src0_valid;
+logic [31:0] iss_src0;
+logic [3:0] iss_src1_valid;
+logic [31:0] iss_src1;
+logic [79:0] iss_imm;
+logic [31:0] iss_rob;
+logic [23:0] iss_lsq;
+logic [1:0] alu_tag_valid;
+logic [15:0] alu_tag;
+logic fp_tag_valid;
+logic [7:0] fp_tag;
+logic ld_tag_valid;
+logic [7:0] ld_tag;
+logic flush_valid;
+logic [7:0] flush_rob;
+logic reg_req;
+logic reg_we;
+logic [3:0] reg_addr;
+logic [31:0] reg_wdata;
+logic reg_ack;
+logic [31:0] reg_rdata;
+logic scan_en;
+logic [7:0] scan_in;
+logic [7:0] scan_out;
+
+essexite_iq dut (.*);
+
+// every input but the clocks, resets and scan_en held low
+task automatic hold_inputs_low();
+  scan_in = '0;
+  {disp_valid, disp_class, disp_single, disp_func, disp_dst_valid, disp_dst} = '0;
+  {disp_src0_valid, disp_src0, disp_src1_valid, disp_src1, disp_imm, disp_rob, disp_lsq} = '0;
+  {alu_tag_valid, alu_tag, fp_tag_valid, fp_tag, ld_tag_valid, ld_tag, flush_valid, flush_rob} = '0;
+  {reg_req, reg_we, reg_addr, reg_wdata} = '0;
+endtask
