@@ -126,8 +126,10 @@ $(BUILD)/equiv/passed: $(STAMPS)/equiv.sha
 FINAL_DEF ?= $(BUILD)/base/final.def
 FINAL_GDS ?= $(BUILD)/base/final.gds
 
+# the sign-off command, then the checks of our own that it does not make
 signoff: $(NETLIST) $(FINAL_DEF) $(FINAL_GDS)
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS)
+	$(MAKE) --no-print-directory check-floorplan scan-sim reset-sim slvt $(CLOCK_SKEW_REPORTS)
 
 # netlist checks of our own, on the routed netlist
 LAST_NETLIST ?= $(BUILD_DIR)/final.v
@@ -232,7 +234,7 @@ ci:
 	[ $$failed = 0 ]
 
 ci-signoff:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench -j $(THREADS)
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage -j $(THREADS)
 
 # mutants need only the sources, so they run ahead of the layout and keep a report of their own
 ci-mutants:

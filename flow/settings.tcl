@@ -75,10 +75,10 @@ set pin_length 0.27
 # is half the gap between the rows, so no cell row is left in that gap
 set macro_bank_channel 12.96
 set macro_bank_gap 2.16
-set macro_rows_y 80.64
-set macro_row_gap 4.32
+set macro_rows_y 78.48
+set macro_row_gap 6.48
 set macro_halo_x 1.08
-set macro_halo_y 2.16
+set macro_halo_y 3.24
 
 # power grid
 set pdn_m5_pitch 5.4
@@ -119,8 +119,9 @@ set hold_delay_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_
 
 # routing
 # M4 and M6 keep their full capacity: with any reserve there, one gcell edge at the pin side of a macro
-# is left over capacity by a track
-set global_route_adjustment {M2 0.25 M3 0.2 M4 0.0 M5 0.15 M6 0.0 M7 0.1}
+# is left over capacity by a track; M2 keeps 0.15, since a quarter left the mouths of the gap between the
+# macro rows a track or two short at 42 %
+set global_route_adjustment {M2 0.15 M3 0.2 M4 0.0 M5 0.15 M6 0.0 M7 0.1}
 set detail_route_iterations 64
 
 # finish
