@@ -1768,11 +1768,14 @@ module essexite_iq_tb;
     $display("FIGURE waiting_fraction %0.3f", real'(stat_waiting_uops) / real'(stat_uops));
     $display("FIGURE same_register_merges %0d", stat_merges);
     $display("FIGURE credit_per_cycle %0.3f", real'(window_credit) / real'(window_end - window_start));
-    $display("FIGURE issue_delay_beyond_rules 0:%0d 1:%0d 2:%0d 3+:%0d", window_extra[0], window_extra[1],
-             window_extra[2], window_extra[3]);
+    $display("FIGURE issue_delay_0 %0d", window_extra[0]);
+    $display("FIGURE issue_delay_1 %0d", window_extra[1]);
+    $display("FIGURE issue_delay_2 %0d", window_extra[2]);
+    $display("FIGURE issue_delay_3_or_more %0d", window_extra[3]);
     $display("FIGURE presentation_to_issue %0.2f", real'(window_residence) / real'(window_issued));
-    $display("FIGURE port_issue_per_cycle %0.3f %0.3f %0.3f %0.3f", real'(window_port[0]) / 3000.0,
-             real'(window_port[1]) / 3000.0, real'(window_port[2]) / 3000.0, real'(window_port[3]) / 3000.0);
+    for (int port = 0; port < 4; port++) begin
+      $display("FIGURE port%0d_issue_per_cycle %0.3f", port, real'(window_port[port]) / 3000.0);
+    end
     $display("FIGURE cycles_short_of_credit %0d", window_short);
     $display("FIGURE alu_port_idle_with_single_uop_held_back %0d", window_held_back);
     $display("FIGURE cycles_outside_lane_contention %0d", window_uncontended);
@@ -1958,8 +1961,48 @@ module essexite_iq_tb;
     end
 
     removed_producers();
+    flush_walk_sweep();
     $display("FIGURE flushes %0d", stat_flushes);
     $display("FIGURE removed_uops %0d", stat_removed);
+  endtask
+
+  // all 32 entries hold consumers whose source 0 links by pointer into one bank and source 1 into the next,
+  // and one flush removes them all. Over eight rounds every side of every entry is walked in every bank. Each
+  // walk must end and empty the rows, which then take as many consumers again without a CAM entry.
+  task automatic flush_walk_sweep();
+    int producer [8][2];
+    int last;
+    int consumer;
+    logic [31:0] conflict;
+    for (int bank = 0; bank < 8; bank++) begin
+      reg_write(2, 32'h0);
+      for (int g = 0; g < 8; g++) begin
+        producer[g][0] = script_add(LS, 0, ALLOCATE, bank, NONE, 0, NONE, 0, 160, g == 0);
+        producer[g][1] = script_add(FP, 0, ALLOCATE, (bank + 1) & 7, NONE, 0, NONE, 0, 160, 0);
+      end
+      last = producer[7][1];
+      for (int round = 0; round < 2; round++) begin
+        for (int g = 0; g < 8; g++) begin
+          for (int k = 0; k < 4; k++) begin
+            consumer = script_add(k == 1 ? LS : (k == 3 ? FP : ALU), 0, NONE, 0, SCRIPTED, producer[g][0], SCRIPTED,
+                                  producer[g][1], 1, k == 0);
+          end
+        end
+        wait_presented(consumer, 200);
+        if (round == 0) begin
+          wait_cycles(4);
+          flush_next(script_seq(last));
+          wait_cycles(2);
+        end
+      end
+      wait_cycles(4);
+      reg_access(0, 2, 32'h0, conflict);
+      if (conflict != 0) begin
+        fail($sformatf("CONFLICT %0d after consumers refilled rows that a flush had emptied (banks %0d and %0d)",
+                       conflict, bank, (bank + 1) & 7));
+      end
+      drain(400);
+    end
   endtask
 
   task automatic retime_tag(int id, int due);
@@ -2069,7 +2112,79 @@ module essexite_iq_tb;
 
     relink_hold_rounds(0);
     saturate_conflict();
+    cam_late_free();
     mode_write(32'h1);
+  endtask
+
+  // with pointer wakeup disabled, single-cycle producers whose consumers are classified one, two and three
+  // cycles after the pick, so that one consumer meets the lane in D1b and holds a CAM entry for a cycle. The
+  // producers' registers are then kept out of use, and every entry must be free again: eight sources waiting
+  // on one load take the eight entries and none goes to the relink buffer.
+  task automatic cam_late_free();
+    int producer;
+    int consumer;
+    int load;
+    int first;
+    int last;
+    int used [5];
+    logic [31:0] value;
+    drain(400);
+    for (int i = 0; i < 4; i++) begin
+      producer = script_add(ALU, 1, ALLOCATE, (2 * i + 1) & 7, NONE, 0, NONE, 0, 1, 1);
+      script_at[producer] = cycle + 4;
+      for (int k = 1; k <= 3; k++) begin
+        consumer = script_add(k == 2 ? LS : (k == 3 ? FP : ALU), 0, NONE, 0, SCRIPTED, producer, NONE, 0, 1, 1);
+        script_at[consumer] = script_at[producer] + k;
+      end
+      wait_presented(producer, 100);
+      used[i] = script_register(producer);
+      phys_reserved[used[i]] = 1;
+      drain(200);
+    end
+    cam_late_lane(used[4]);
+    reg_write(1, 32'h0);
+    load = script_add(LS, 0, ALLOCATE, 4, NONE, 0, NONE, 0, 60, 1);
+    first = script_count;
+    for (int k = 0; k < 8; k++) begin
+      last = script_add(k % 3 == 0 ? ALU : (k % 3 == 1 ? LS : FP), 0, NONE, 0, SCRIPTED, load, NONE, 0, 1, k % 4 == 0);
+    end
+    wait_presented(last, 100);
+    wait_tag(load, 200);
+    wait_cycles(12);
+    expect_issued_by(first, last, uop_tag_cycle[script_uop[load]] + 8, "readers of a load through the CAM");
+    drain(200);
+    reg_access(0, 1, 32'h0, value);
+    if (value != 0) begin
+      fail($sformatf("OVERFLOW %0d for eight sources on an empty CAM, after sources that met their lane in D1b",
+                     value));
+    end
+    for (int i = 0; i < 4; i++) phys_reserved[used[i]] = 0;
+    phys_reserved[used[4]] = 0;
+  endtask
+
+  // the same case for a load on the fourth lane of its cycle, behind two ALU tags and an FP tag, whose consumer
+  // takes the fifth CAM entry while four sources wait on a slow load
+  task automatic cam_late_lane(output int late_register);
+    int holder;
+    int producer [4];
+    int consumer;
+    int due;
+    holder = script_add(LS, 0, ALLOCATE, 6, NONE, 0, NONE, 0, 120, 1);
+    for (int k = 0; k < 4; k++) begin
+      void'(script_add(k == 1 ? LS : (k == 3 ? FP : ALU), 0, NONE, 0, SCRIPTED, holder, NONE, 0, 1, k == 0));
+    end
+    producer[0] = script_add(ALU, 0, ALLOCATE, 1, NONE, 0, NONE, 0, 40, 1);
+    producer[1] = script_add(ALU, 0, ALLOCATE, 2, NONE, 0, NONE, 0, 40, 0);
+    producer[2] = script_add(FP, 0, ALLOCATE, 3, NONE, 0, NONE, 0, 40, 0);
+    producer[3] = script_add(LS, 0, ALLOCATE, 5, NONE, 0, NONE, 0, 40, 0);
+    for (int k = 0; k < 4; k++) wait_issued(producer[k], 100);
+    due = cycle + 12;
+    for (int k = 0; k < 4; k++) retime_tag(script_uop[producer[k]], due);
+    consumer = script_add(FP, 0, NONE, 0, SCRIPTED, producer[3], NONE, 0, 1, 1);
+    script_at[consumer] = due - 1;
+    late_register = script_register(producer[3]);
+    phys_reserved[late_register] = 1;
+    drain(400);
   endtask
 
   // CONFLICT rises by four a group until it saturates at 0xFFFF. Each linking source takes a CAM entry or a
@@ -2171,8 +2286,10 @@ module essexite_iq_tb;
       return;
     end
     hammer = storm_banks == 8 ? (cycle / storm_phase) % 8 : 1 + (cycle / storm_phase) % 7;
+    if (storm_banks == 4) hammer = (cycle / storm_phase) % 4;
     bank = hammer;
     if (slot >= storm_spread) bank = slot == 3 && cycle % storm_bank_zero_every == 0 ? 0 : 1 + (hammer + slot) % 7;
+    if (slot >= storm_spread && storm_banks == 4) bank = (hammer + slot) % 4;
     dst = allocate_register(bank);
     if (dst < 0) return;
     create_uop(slot, slot < 2 ? ALU : (slot == 2 ? LS : FP), 0, 1, dst, 0, 0, 0, 0, storm_latency, slot == 2 ? 8 : 0,
@@ -2219,8 +2336,10 @@ module essexite_iq_tb;
   // four completions a cycle into one bank at a time, so that pending registers fill every bank and the
   // preselection often passes bank 0 by. The first round hammers banks 1 to 7 and sends one tag a cycle to
   // bank 0, the others hammer bank 0 in turn as well and time the tag of register 0 into that phase. The
-  // consumer of register 0, the oldest uop of its port, gives the wait of its tag.
+  // consumer of register 0, the oldest uop of its port, gives the wait of its tag. A last round hammers banks 0
+  // to 3 only and waits on register 7 of bank 7.
   task automatic storm_rounds();
+    int victim;
     int producer;
     int consumer;
     int tag;
@@ -2235,18 +2354,19 @@ module essexite_iq_tb;
     gen_reuse = 0;
     special_generator = STORM;
     script_fill = 1;
-    for (int round = 0; round < 3; round++) begin
+    for (int round = 0; round < 4; round++) begin
       storm_bank_zero_every = 1;
-      storm_banks = round == 0 ? 7 : 8;
-      storm_phase = 8 * (round + 1);
-      phys_reserved[0] = 1;
+      storm_banks = round == 0 ? 7 : (round == 3 ? 4 : 8);
+      storm_phase = round == 3 ? 8 : 8 * (round + 1);
+      victim = round == 3 ? 7 : 0;
+      phys_reserved[victim] = 1;
       generate_on = 1;
       wait_cycles(100);
-      while (phys_live[0]) @(posedge clk);
-      producer = script_add(LS, 0, EXPLICIT, 0, NONE, 0, NONE, 0, storm_latency, 1);
+      while (phys_live[victim]) @(posedge clk);
+      producer = script_add(LS, 0, EXPLICIT, victim, NONE, 0, NONE, 0, storm_latency, 1);
       consumer = script_add(FP, 0, NONE, 0, SCRIPTED, producer, NONE, 0, 1, 0);
       wait_presented(consumer, 200);
-      phys_reserved[0] = 0;
+      phys_reserved[victim] = 0;
 
       // the tag among those of groups that hammer bank 0, presented seven cycles earlier
       if (storm_banks == 8) begin
@@ -2259,7 +2379,7 @@ module essexite_iq_tb;
       tag = uop_tag_cycle[script_uop[producer]];
       wait_issued(consumer, PENDING_BOUND + 100);
       if (uop_state[script_uop[consumer]] == PENDING) begin
-        fail($sformatf("the tag of register 0 arrived in cycle %0d and its consumer has not issued", tag));
+        fail($sformatf("the tag of register %0d arrived in cycle %0d and its consumer has not issued", victim, tag));
       end else begin
         waited = uop_issue[script_uop[consumer]] - 3 - tag;
         if (waited > worst) worst = waited;
@@ -2439,7 +2559,8 @@ module essexite_iq_tb;
   endtask
 
   // a first round with a late pause shows when hold-back starts, which fixes the phase of the tick for the
-  // rounds after it. Without that, the pause starts at several offsets from the tag.
+  // rounds after it. Without that, the pause starts at several offsets from the tag. A start state that puts the
+  // tick elsewhere can cost hits, so rounds go on past eight, up to sixteen, until two pauses have met hold-back.
   task automatic relink_hold_rounds(int pointers);
     int hit;
     int seen;
@@ -2451,10 +2572,10 @@ module essexite_iq_tb;
     relink_hold_pending(pointers, 90, -1, 0, hit, seen, lag);
     phase = seen >= 0 ? seen % 32 : -1;
     delay = lag;
-    for (int k = 0; k < 8; k++) begin
-      relink_hold_pending(pointers, phase >= 0 ? 2 * (k % 4) - 3 : 16 + 8 * k, phase, delay, hit, seen, lag);
+    for (int k = 0; k < 8 || (rounds < 2 && k < 16); k++) begin
+      relink_hold_pending(pointers, phase >= 0 ? 2 * (k % 4) - 3 : 16 + 8 * (k % 8), phase, delay, hit, seen, lag);
       rounds += hit > 0;
-      if (seen >= 0 && hit == 0) phase = seen % 32;
+      if (seen >= 0 && (hit == 0 || phase < 0)) phase = seen % 32;
     end
     $display("FIGURE relink_pauses_with_holdback %0d", rounds);
     if (rounds < 2) fail($sformatf("bench: hold-back seen in only %0d relink pauses", rounds));
