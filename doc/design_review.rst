@@ -73,8 +73,8 @@ named by their plusarg, and the other entries are records kept in runs/.
      - serious
      - Each entry keeps its destination in the entry state beside the pickers. P selects the lane tags and
        registers them, so W1 starts from flops.
-     - The placed-timing record of the trial netlist in runs/ (W1 paths at SS with scan, clock gates, OCV and
-       uncertainty).
+     - Runs r01 to r03 in runs/ (placed and routed timing at SS with scan, clock gates, OCV and uncertainty;
+       no W1 path among the worst after r01).
    * - R8
      - D1 held the scoreboard read (470 to 560 ps), the classification, the count of CAM needs (300 ps) and the
        stall fan-out to about 5,000 enables (280 ps), 1.5 to 1.7 ns at SS. Reading the scoreboard in D0 from
@@ -83,7 +83,8 @@ named by their plusarg, and the other entries are records kept in runs/.
      - A CAM shortage no longer stalls D1 in the same cycle. Sources without an entry go to the relink buffer,
        and the pause that follows is a registered decision. If D1 still misses, it is split and the payload is
        read in P from the grant, which keeps four cycles from arrival to issue.
-     - ``test=cam_full`` for the function. The placed-timing record of the trial netlist in runs/ for D1 at SS.
+     - ``test=cam_full`` for the function. Runs r01 (D1 at -589 ps in synthesis) and r02 (worst placed slack
+       -38 ps after the split) in runs/ for D1 at SS.
    * - R9
      - The middle band left after the south band, the north strip and two macro rows was 27 um tall. It put
        the scoreboard, the pickers and the dispatch logic at 57 to 71% density while the south band stood at
@@ -91,7 +92,8 @@ named by their plusarg, and the other entries are records kept in runs/.
      - serious
      - Band heights come from the measured unit areas for about 50% local density, and the scoreboard may use
        the space beside the macro rows.
-     - The density map and layout picture of the trial netlist.
+     - The density map of run r01 (44 to 48% where cells stand) and the layout pictures of runs r02 and r03
+       in runs/.
    * - R10
      - A core reset one cycle after the register port's acknowledge rose cut it to a pulse of 1 to 2 ns, which
        the 10 ns side may or may not catch, so the outcome of the access was undefined.
@@ -116,21 +118,21 @@ named by their plusarg, and the other entries are records kept in runs/.
        reset, so valid bits issue garbage.
      - minor
      - The reset is ORed into the enable of every clock gate that serves a flop with a reset.
-     - The gate-level simulation from random starts of the sign-off command's gatesim check, and the
-       four-state reset simulation.
+     - The gatesim check of the sign-off command (run r04 in runs/) and the four-state reset simulation
+       (``make reset-sim``).
    * - R14
      - The strip was taken as 12% of the height, but going from 42% to 47% utilization removes 1 - 42/47 =
        10.6%, so a 12% cut gives 47.7%.
      - minor
      - The ``strip`` outline is 42/47 of the ``base`` height. The 12% macro keep-out stays as margin.
-     - The outline and utilization check.
+     - The outline and utilization check (``make check-floorplan``), and the outline of run r02.
    * - R15
      - Sizing at 7,000 flops and 12,000 payload cells was low. A recount gives about 8,000 flops, at least
        14,300 payload cells and 2,600 to 3,900 hold buffers at the macro inputs, so an outline sized from the
        synthesized netlist overshoots 42%.
      - minor
      - The counts are corrected, and the outline is sized from the expected placed area.
-     - The first synthesis count, and the outline and utilization check.
+     - The first synthesis count (run r01) and the outline of run r02, sized from the placed area.
    * - R16
      - A relink pause holds the group in position 0 of the dispatch queue, and that group names as a
        destination an old pending register, the dead value of a load whose tag lost its lane. Destinations at
@@ -163,4 +165,4 @@ named by their plusarg, and the other entries are records kept in runs/.
      - D1 is split into D1a, which reads the scoreboard, and D1b, which corrects the registered read and
        classifies. A source that meets its lane in D1b is caught a cycle later by the entries and the CAM,
        and the payload is read in P from the grant.
-     - The placed-timing record of the trial netlist in runs/, and ``test=latency``.
+     - Runs r01 and r02 in runs/, and ``test=latency``.

@@ -537,50 +537,46 @@ timing of the trial netlist is recorded in runs/.
 Floorplan
 =========
 
-The outline is fixed from the first placed area, and the figures below are the estimates that the derivation
-starts from. The core is about 1.8 wide to 1 tall at 42% utilization, counting standard cells and macros.
+The outline is set from the placed area of the frozen netlist (run r02 in ``runs/``). The core is 1.8 wide to 1
+tall at 42% utilization, counting standard cells, taps and macros.
 
 =========================================  ===============================================
-Quantity                                   Estimate
+Quantity                                   Value
 =========================================  ===============================================
-Synthesized cells                          about 50,000, of which about 8,000 flops
-Flop area (scan flop, 0.3645 um2)          about 2,920 um2
-Other cells (0.075 um2 on average)         about 3,150 um2
-Clock tree and repair growth               8%
-Hold buffers at the macro inputs           about 3,000 cells, about 220 um2
-Placed standard-cell area                  about 6,770 um2
+Synthesized cells (``ENTRIES`` = 32)       77,510, of which 9,434 flops
+Placed standard-cell area                  11,770 um2, with scan flops and repair buffers
+Clock tree and hold buffers                about 1.5%, to about 11,900 um2
 Macro area (16 x 6.08 x 16.8 um)           1,634 um2
-Core area at 42%                           about 20,000 um2
-Core width and height                      about 190 x 105 um
+Core area at 42%                           about 32,200 um2
+Core (4,464 sites by 496 rows)             241.06 x 133.92 um
+Die, with a 1.08 um margin                 243.22 x 136.08 um
+``strip`` core (443 rows)                  241.06 x 119.61 um
 =========================================  ===============================================
 
-The width is the square root of 1.8 times the core area, and both sizes are rounded to the placement grid of
+The height is the square root of the core area over 1.8, and both sizes are rounded to the placement grid of
 0.054 um sites and 0.27 um rows. A margin of 1.08 um, four rows, surrounds the core for the pins. The ``strip``
-core keeps the width and is 42/47 of the ``base`` height, about 93.8 um, rounded up to whole rows so that its
-utilization stays at or below 47%. It loses 10.6% of the height, about 11.2 um, from the north.
+core keeps the width and 443 rows, 42/47 of the 496 rows of ``base`` rounded to the nearest row, for 47.0%
+utilization. It loses 14.3 um from the north.
 
-No macro lies in the top 12% of the ``base`` height, about 12.6 um. The keep-out leaves at least 1.4 um between
-the macros and the ``strip`` edge, and all macros, south pins and west pins stay in place in both revisions.
+No macro lies in the top 12% of the ``base`` height, above 118.93 um. The macros' top edge is at 118.56 um, so
+every macro, south pin and west pin stays in place in both revisions, and the ``strip`` edge at 120.69 um clears
+the macros by 2.1 um.
 
 The 16 macros sit in two rows of eight above the middle band, centred, banks 0 to 3 in the lower row and 4 to 7
 in the upper row, each row in bank order from west to east. Copies A and B of a bank stand side by side with
 their pin edges facing a channel between them. Because the macro's pins lie on its west edge, copy A is mirrored
 about the vertical axis (MY) and copy B is placed unrotated (R0). Each channel holds its bank's hold buffers, D2
-registers and read decode. At up to 490 hold buffers, 46 D2 flops and about 200 decode cells a bank, about 68
-um2, the channel needs about 8 um for 50% density over the 16.8 um of a macro, and it is set to 8.64 um (160
-sites). Neighbouring banks stand back to back 2.16 um apart, which the 1.08 um placement halos of the two macros
-fill. A row is then about 90 um wide, and the space beside the rows is open to the scoreboard. The two rows
-abut, since the macros have no pins on their top and bottom edges, and together stand 33.6 um tall.
+registers and read decode, and is 12.96 um wide, since 8.64 um channels were already 40 to 60% full before any
+hold buffer in the first trial. Neighbouring banks stand back to back 2.16 um apart, which the 1.08 um placement
+halos of the two macros fill. A row is then 106.96 um wide. The rows start at 78.48 um and stand 6.48 um apart.
+That gap holds no cells and carries every horizontal wire that passes the macros: at 4.32 um it left one gcell
+edge over capacity in global routing (run r03).
 
 The south band holds the dispatch queue, the payload and the issue registers, bit-sliced under their pins. The
-middle band holds the entry state, the age matrix, the pickers, the scoreboard, the dispatch logic and the CAM.
-Each band is as tall as its measured unit area needs for about 50% local density, that is its area divided by
-half the core width. The south band holds about 2,840 um2 and comes to about 30 um. The middle band holds about
-2,900 um2 and would come to about 31 um. The scoreboard moves partly beside the macro rows, which leaves the
-middle band about 25 um tall. The macro rows then start about 55 um above the core's south edge and end at
-about 89 um, below the keep-out line at about 92.4 um. The local density is kept near 50%, above the 42%
-average, so that the top margin of ``base`` stays nearly empty and ``strip`` places the same cells without
-crowding.
+middle band holds the entry state, the age matrix, the pickers, the scoreboard, the dispatch logic and the CAM,
+and the space beside the macro rows is open to the scoreboard and the wakeup logic. The placer sets the bands
+from the connectivity at a target density of 0.5, and the density map of run r01 showed 44 to 48% where cells
+stand.
 
 The 618 south pins are spread at an even pitch over the south edge in table order, so that each slice of the
 integer datapath takes about a quarter of it. The west pins sit low on the west edge, and the nine load-tag pins
