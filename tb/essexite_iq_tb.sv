@@ -1526,7 +1526,7 @@ module essexite_iq_tb;
     steer_unsure = 0;
   endtask
 
-  // test thread helpers
+  // test thread tasks
   task automatic wait_cycles(int count);
     repeat (count) @(posedge clk);
   endtask
