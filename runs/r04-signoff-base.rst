@@ -48,6 +48,10 @@ routed wires then spent. The fix is a hold ECO on the routed database, or a larg
 dispatch inputs, in the next run. The slew misses are the inputs of repair buffers (rebuffer5xx) on long wires at the slow corner, which
 the flow's repair after routing did not revisit.
 
+The DRC of the rerun had written 36 of its windows when this record was made. Besides the rules that stock
+blocks also break, they hold M4.W.5 (90 markers), M5.W.5 (12), GCUT.AUX.1 (46) and 1,086 markers without a
+rule name. Their shapes were not traced yet.
+
 Unchecked at the time of this record: the shift mode's timing, clocks, electrical, sdc, constrained,
 exceptions, corners, parasitics, routing, power, static IR drop, DRC and LVS, which the rerun was still working
 through, and the mutants, which CI runs (27 of 30 and 12 of 20 in control logic on a working tree a few RTL
