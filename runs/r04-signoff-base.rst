@@ -49,8 +49,9 @@ dispatch inputs, in the next run. The slew misses are the inputs of repair buffe
 the flow's repair after routing did not revisit.
 
 The DRC of the rerun had written 36 of its windows when this record was made. Besides the rules that stock
-blocks also break, they hold M4.W.5 (90 markers), M5.W.5 (12), GCUT.AUX.1 (46) and 1,086 markers without a
-rule name. Their shapes were not traced yet.
+blocks also break, they hold M4.W.5 (90 markers, minimum M4 width), M5.W.5 (12) and GCUT.AUX.1 (46). Their
+shapes were not traced yet. The 1,086 markers whose category the report leaves blank are M1.S.2, a stock
+rule.
 
 Unchecked at the time of this record: the shift mode's timing, clocks, electrical, sdc, constrained,
 exceptions, corners, parasitics, routing, power, static IR drop, DRC and LVS, which the rerun was still working
