@@ -53,7 +53,13 @@ blocks also break, they hold M4.W.5 (90 markers, minimum M4 width), M5.W.5 (12) 
 shapes were not traced yet. The 1,086 markers whose category the report leaves blank are M1.S.2, a stock
 rule.
 
-Unchecked at the time of this record: the shift mode's timing, clocks, electrical, sdc, constrained,
-exceptions, corners, parasitics, routing, power, static IR drop, DRC and LVS, which the rerun was still working
-through, and the mutants, which CI runs (27 of 30 and 12 of 20 in control logic on a working tree a few RTL
+The rerun passed LVS (7 of 8 items, the eighth being the stale pending row). Its shift-mode reports show five
+hold misses at TT (worst -212.9 ps, ``u_regport.request`` to ``u_regport.u_request_sync.meta``) and at FF
+(worst -180.5 ps), all from reg_clk flops of the register port to clk flops. The shift constraints time the two
+clocks as one 10 ns clock and keep every path between them, while no scan path runs from reg_clk to clk (chain
+7 passes from clk to reg_clk behind its lockup latch). A hold cut from reg_clk to clk in shift mode, with that
+reason, is the next step; it was not made here because no run could confirm it.
+
+Unchecked at the time of this record: clocks, electrical, sdc, constrained, exceptions, corners, parasitics,
+routing, power, static IR drop and DRC as verdicts of the command, which the rerun was still working through, and the mutants, which CI runs (27 of 30 and 12 of 20 in control logic on a working tree a few RTL
 edits past the freeze).
