@@ -96,6 +96,15 @@ $(BENCH_DIR)/passed: $(BENCH_DIR)/$(BENCH_TOP)
 	done < $(@D)/runs.txt; [ $$failed = 0 ]
 	touch $@
 
+# the bench must refuse a completion tag that names the register of a single-cycle uop
+.PHONY: bench-fails
+bench-fails: $(BENCH_DIR)/$(BENCH_TOP)
+	timeout 120 $< +test=workload +seed=1 +inject_single_tag=1 +period_ns=$(PERIOD_NS) </dev/null \
+		>$(BENCH_DIR)/single_tag.log 2>&1 || true
+	if ! grep -q 'BENCH FAIL' $(BENCH_DIR)/single_tag.log; then \
+		echo "bench passed with a completion tag for a single-cycle uop"; exit 1; fi
+	grep -m 2 'completion tag for register' $(BENCH_DIR)/single_tag.log
+
 # synthesis
 synth: $(NETLIST)
 

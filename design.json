@@ -74,7 +74,9 @@
       "+test=reset_core",
       "+test=reset_reg",
       "+test=modes +seed=3",
-      "+test=regport"
+      "+test=regport",
+      "+test=walk_ready",
+      "+test=realloc +seed=4"
     ]
   },
   "spec": "doc/plan.rst",

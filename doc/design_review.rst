@@ -5,7 +5,8 @@ Design review
 Each row is a fault that was shown by a concrete case. Rows R1 to R15 come from the review of the architecture
 before design work began. Rows R16 to R19 come from the same review of the departures from it (Essexite-IQ
 specification, section Departures from Essexite-IQ architecture) and of the split of D1 that the trial netlist
-required. Every fix is part of the specification. Tests are runs of the top testbench ``essexite_iq_tb``,
+required. Rows R20 to R23 come from a second review of the architecture and the requirements, and each was run
+as a directed test on the design. Every fix is part of the specification. Tests are runs of the top testbench ``essexite_iq_tb``,
 named by their plusarg, and the other entries are records kept in runs/.
 
 .. list-table::
@@ -166,3 +167,40 @@ named by their plusarg, and the other entries are records kept in runs/.
        classifies. A source that meets its lane in D1b is caught a cycle later by the entries and the CAM,
        and the payload is read in P from the grant.
      - Runs r01 and r02 in runs/, and ``test=latency``.
+   * - R20
+     - A single-cycle producer's only consumer is removed by a flush in the cycle of the producer's grant. The
+       lane sets the register ready, and the walk then lowers its fill count to 0. With the status taken from
+       the fill count alone, the register would read as having no producer, and a later reader would append
+       and wait for a wakeup that has passed.
+     - serious
+     - The status is a ready bit beside the fill count, and the walk writes the count only, so the register
+       stays ready. The design already had this form, and the test passes on it.
+     - ``test=walk_ready``, with the walk from two cycles before to two cycles after the lane.
+   * - R21
+     - A removed load's tag arrives in the flush cycle and loses its lane to surviving tags of its bank. Rename
+       presents the register again with a consumer in the same group, and the pending lane is granted in the
+       very cycle in which D1b allocates the register. The late compare of the next cycle takes that lane for
+       the new producer's wakeup. On the design as it stood, with pointer wakeup disabled, the CAM freed the
+       four entries that the group's consumers had just taken, none of them was woken, and two consumers never
+       issued after the new tag. The entries already left same-group sources out of their own late compare,
+       so with pointers the case passed.
+     - serious
+     - A preselected register is dropped in W1 when D1b allocates it in the same cycle, as it already was for
+       an allocation in the previous cycle.
+     - ``test=realloc``, which fails without the fix and passes with it.
+   * - R22
+     - The requirements speak of four completion tags. If the datapath also sent a tag for single-cycle uops,
+       each would take a second lane, six lane demands a cycle would meet four lanes, and the second lane would
+       reread a row that a new uop may already use.
+     - minor
+     - The interface states that a single-cycle uop never sends a tag. The testbench asserts the rule at the
+       completion inputs.
+     - The assertion in every testbench run, and ``make bench-fails``, in which it fires on an injected tag.
+   * - R23
+     - A CAM shortage pauses D1 for four cycles or more. With credits that only see the pause two cycles
+       late, four groups arrive behind the group held in D0, and a skid buffer of three loses one.
+     - serious
+     - The credits reserve a queue position for every group they grant, so the fifth group is never granted.
+       The design already had this form, and the test passes on it.
+     - ``test=skid`` and ``test=cam_full``, which assert at most five groups presented during a relink pause
+       (the D1b register and the four queue positions) and that no uop is lost.

@@ -186,6 +186,9 @@ fill       fill write by D1b sets its value, else allocation sets 0, else the wa
            count and the walk slot for the register, else the count keeps its value
 =========  ====================================================================================================
 
+The walk writes the fill count only. A register that a lane has performed therefore stays ready while the walk
+lowers its count, in the same cycle as the lane or after it, and a later reader finds it ready.
+
 Pointer table
 -------------
 
@@ -265,9 +268,11 @@ moves by one bank every cycle takes the first four registers across the banks, a
 result is registered. The pointer of a bank moves past a register only when the preselection takes it, and a
 register that was offered but not taken is offered again.
 
-A preselected register is dropped in W1 if D1b allocated it in either of the two previous cycles. The allocation
-has cleared its pending bit, and the new producer's consumers may already have appended to the row. No other
-register is left out. A destination of a group that D1b has not yet taken stays eligible, because a relink
+A preselected register is dropped in W1 if D1b allocates it in the same cycle or allocated it in the previous
+cycle. An allocation two cycles earlier has already cleared the pending bit ahead of the preselection. A lane
+left to perform in the cycle of the allocation would look, to the entries' and the CAM's compare of the next
+cycle, like the wakeup of the new producer, and would wake or free its consumers of the same group before that
+producer has run. No other register is left out. A destination of a group that D1b has not yet taken stays eligible, because a relink
 pause can keep that group waiting until the register has had its lane.
 
 A tick comes every 32 cycles. At each tick a register that is pending, and was also pending at the previous
@@ -689,6 +694,13 @@ latency rules hold with their exceptions. Each run is chosen by a plusarg.
        with the 200-cycle bound asserted.
    * - ``test=dead_load``
      - A load whose value has no consumer, its tag starved and its register allocated again.
+   * - ``test=walk_ready``
+     - A single-cycle producer whose consumers a flush removes, with the walk reaching its row from two cycles
+       before to two cycles after the cycle of its lane. A later reader must find the register ready.
+   * - ``test=realloc``
+     - A removed producer's tag that stays pending while its register is allocated again, with consumers in
+       the same group, across every offset between the pending lane and the allocation, with pointers and
+       with CAM entries.
    * - ``test=reset_core``
      - Core reset in mid-traffic and in each phase of a register access, with an access in the first cycle
        after it.

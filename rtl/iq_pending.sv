@@ -99,8 +99,10 @@ module iq_pending
     end
   end
 
-  // a preselected register that dispatch allocated in the previous cycle has a new producer, so
-  // its lane must perform nothing. An earlier allocation clears the pending bit before the pick.
+  // a preselected register that dispatch allocates in this cycle or allocated in the previous one has a
+  // new producer, so its lane must perform nothing. Left alone, the lane would wake the new producer's
+  // consumers of the same group through the entries' and the CAM's late compare. An earlier allocation
+  // clears the pending bit before the pick.
   logic [GROUP-1:0] clear_q;
   logic [GROUP-1:0][REG_W-1:0] clear_reg_q;
 
@@ -109,6 +111,7 @@ module iq_pending
       presel_drop[k] = 1'b0;
       for (int g = 0; g < GROUP; g++) begin
         presel_drop[k] = presel_drop[k] | (clear_q[g] & (clear_reg_q[g] == presel_reg[k]));
+        presel_drop[k] = presel_drop[k] | (d1_clear_valid[g] & (d1_clear_reg[g] == presel_reg[k]));
       end
     end
   end

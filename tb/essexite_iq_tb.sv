@@ -353,6 +353,7 @@ module essexite_iq_tb;
   int stat_tag_wait_max;
   int stat_groups_in_pause;
   int stat_four_tags;
+  int inject_single_tag;
   int window_credit;
   int window_short;
   int window_extra [4];
@@ -1077,6 +1078,10 @@ module essexite_iq_tb;
     uop_state[id] = ISSUED;
     uop_issue[id] = t;
     if (uop_cycle[id] > newest_issued_group) newest_issued_group = uop_cycle[id];
+    if (inject_single_tag > 0 && uop_dst_valid[id] && uop_class[id] == ALU && uop_single[id] && !uop_flushed[id]) begin
+      inject_single_tag--;
+      schedule_tag(id, p, t + 1);
+    end
     if (uop_dst_valid[id] && uop_class[id] == ALU && uop_single[id]) begin
       lane = t & 7;
       lane_total[lane]++;
@@ -1230,6 +1235,16 @@ module essexite_iq_tb;
         tags_driven[t & 7][i] = id;
         lane_total[(t + 1) & 7]++;
         lane_bank[(t + 1) & 7][uop_dst[id] & 7]++;
+      end
+    end
+    // port rule: a single-cycle uop wakes its consumers from its grant and sends no completion tag
+    for (int i = 0; i < 4; i++) begin
+      if (valid[i] && !in_reset) begin
+        id = phys_producer[tag[i]];
+        if (id >= 0 && uop_class[id] == ALU && uop_single[id]) begin
+          fail($sformatf("completion tag for register %0d on input %0d, whose producer %s is single-cycle", tag[i], i,
+                         describe(id)));
+        end
       end
     end
     if (valid == 4'hf && !in_reset && tag[0][2:0] == tag[1][2:0] && tag[0][2:0] == tag[2][2:0] &&
@@ -2019,6 +2034,45 @@ module essexite_iq_tb;
     fail($sformatf("bench: no tag queued for %s", describe(id)));
   endtask
 
+  // a load of bank 5 and its reader, both removed by a flush that comes delay cycles from now. The load has
+  // issued, and its tag arrives in the flush cycle with the tags of the older survivors, which are issued
+  // producers of the same bank. r is the load's register, held back from rename once it is released.
+  task automatic flush_starved_tag(input int survivors [$], input int delay, output int r);
+    int keep;
+    int victim;
+    int reader;
+    int flush_at;
+    keep = survivors[survivors.size() - 1];
+    victim = script_add(LS, 0, ALLOCATE, 5, NONE, 0, NONE, 0, 300, 1);
+    reader = script_add(FP, 0, NONE, 0, SCRIPTED, victim, NONE, 0, 1, 0);
+    wait_issued(victim, 200);
+    foreach (survivors[k]) wait_issued(survivors[k], 200);
+    flush_at = cycle + delay;
+    retime_tag(script_uop[victim], flush_at);
+    foreach (survivors[k]) retime_tag(script_uop[survivors[k]], flush_at);
+    while (cycle < flush_at - 1) @(posedge clk);
+    flush_next(script_seq(keep));
+    wait_cycles(2);
+    if (uop_tag_cycle[script_uop[victim]] != flush_at) fail("bench: removed producer's tag not in the flush cycle");
+    r = uop_dst[script_uop[victim]];
+    phys_reserved[r] = 1;
+    while (phys_live[r]) @(posedge clk);
+  endtask
+
+  // a new producer of register r, presented from cycle at on, with three consumers in its own group
+  task automatic reuse_register(input int r, input int cls, input int latency, input int at);
+    int again;
+    again = script_add(cls, 0, EXPLICIT, r, NONE, 0, NONE, 0, latency, 1);
+    script_at[again] = at;
+    void'(script_add(FP, 0, NONE, 0, SCRIPTED, again, NONE, 0, 1, 0));
+    void'(script_add(ALU, 1, NONE, 0, READY, 0, SCRIPTED, again, 1, 0));
+    void'(script_add(LS, 0, NONE, 0, SCRIPTED, again, SCRIPTED, again, 1, 0));
+    wait_presented(again, 100);
+    phys_reserved[r] = 0;
+    wait_tag(again, 400);
+    drain(400);
+  endtask
+
   // producers removed by a flush, their registers presented again as soon as the rename rule allows. The
   // first kind has not issued. The second has, and its tag arrives in the flush cycle with tags of surviving
   // producers into the same bank, so that it goes pending and stays pending while the register is allocated
@@ -2030,7 +2084,6 @@ module essexite_iq_tb;
     int reader;
     int again;
     int survivors [$];
-    int flush_at;
     int r;
     for (int i = 0; i < 6; i++) begin
       slow = script_add(LS, 0, ALLOCATE, -1, NONE, 0, NONE, 0, 60, 1);
@@ -2058,29 +2111,8 @@ module essexite_iq_tb;
         survivors.push_back(script_add(k % 4 == 2 ? FP : (k % 4 == 3 ? LS : ALU), 0, ALLOCATE, 5, NONE, 0, NONE, 0,
                                        300, k % 4 == 0));
       end
-      keep = survivors[19];
-      victim = script_add(LS, 0, ALLOCATE, 5, NONE, 0, NONE, 0, 300, 1);
-      reader = script_add(FP, 0, NONE, 0, SCRIPTED, victim, NONE, 0, 1, 0);
-      wait_issued(victim, 200);
-      foreach (survivors[k]) wait_issued(survivors[k], 200);
-      flush_at = cycle + 3 + i;
-      retime_tag(script_uop[victim], flush_at);
-      foreach (survivors[k]) retime_tag(script_uop[survivors[k]], flush_at);
-      while (cycle < flush_at - 1) @(posedge clk);
-      flush_next(script_seq(keep));
-      wait_cycles(2);
-      if (uop_tag_cycle[script_uop[victim]] != flush_at) fail("bench: removed producer's tag not in the flush cycle");
-      r = uop_dst[script_uop[victim]];
-      phys_reserved[r] = 1;
-      while (phys_live[r]) @(posedge clk);
-      again = script_add(i % 2 ? FP : LS, 0, EXPLICIT, r, NONE, 0, NONE, 0, 30 + 10 * i, 1);
-      void'(script_add(FP, 0, NONE, 0, SCRIPTED, again, NONE, 0, 1, 0));
-      void'(script_add(ALU, 1, NONE, 0, READY, 0, SCRIPTED, again, 1, 0));
-      void'(script_add(LS, 0, NONE, 0, SCRIPTED, again, SCRIPTED, again, 1, 0));
-      wait_presented(again, 100);
-      phys_reserved[r] = 0;
-      wait_tag(again, 400);
-      drain(400);
+      flush_starved_tag(survivors, 3 + i, r);
+      reuse_register(r, i % 2 ? FP : LS, 30 + 10 * i, 0);
     end
   endtask
 
@@ -2581,6 +2613,80 @@ module essexite_iq_tb;
     if (rounds < 2) fail($sformatf("bench: hold-back seen in only %0d relink pauses", rounds));
   endtask
 
+  // a single-cycle producer whose consumers a flush removes around the producer's grant, so that the walk
+  // meets the producer's row two cycles before its lane, in the lane's cycle, and two cycles after. The grant
+  // follows the tag of a load that the producer reads. The register must stay ready for a later reader.
+  task automatic test_walk_ready();
+    int load;
+    int producer;
+    int consumer;
+    int later;
+    int tag_at;
+    int grant;
+    int flush_at;
+    int offset;
+    int count;
+    int walk_to_lane [5];
+    profile_default();
+    for (int k = 0; k < 5; k++) walk_to_lane[k] = 0;
+    for (int i = 0; i < 45; i++) begin
+      offset = i % 5 - 3;
+      count = 1 + (i / 5) % 3;
+      load = script_add(LS, 0, ALLOCATE, -1, NONE, 0, NONE, 0, 60, 1);
+      producer = script_add(ALU, 1, ALLOCATE, -1, SCRIPTED, load, NONE, 0, 1, 1);
+      for (int k = 0; k < count; k++) begin
+        consumer = script_add(k % 2 ? LS : FP, 0, NONE, 0, SCRIPTED, producer, NONE, 0, 1, 0);
+      end
+      later = script_add(i % 3 == 0 ? LS : ALU, i % 3 == 1, NONE, 0, SCRIPTED, producer, NONE, 0, 1, 1);
+      script_at[later] = FOREVER;
+      wait_presented(consumer, 100);
+      wait_issued(load, 100);
+      tag_at = cycle + 6;
+      retime_tag(script_uop[load], tag_at);
+      flush_at = tag_at + 3 + offset;
+      while (cycle < flush_at - 1) @(posedge clk);
+      flush_next(script_seq(producer));
+      wait_cycles(2);
+      script_at[later] = cycle + 1 + i % 4;
+      wait_issued(later, 200);
+      // the walk's first cycle is F+2 and the lane's W1 is G+1
+      grant = uop_issue[script_uop[producer]] - 1;
+      if (flush_at + 1 - grant >= -2 && flush_at + 1 - grant <= 2) walk_to_lane[flush_at + 1 - grant + 2]++;
+      expect_issued_by(later, later, uop_cycle[script_uop[later]] + 6, "reader of a producer whose consumers were walked");
+      drain(200);
+    end
+    $display("FIGURE walk_rounds_by_offset_to_lane %0d %0d %0d %0d %0d", walk_to_lane[0], walk_to_lane[1],
+             walk_to_lane[2], walk_to_lane[3], walk_to_lane[4]);
+    for (int k = 0; k < 5; k++) begin
+      if (walk_to_lane[k] < 3) fail($sformatf("bench: only %0d walks %0d cycles from the lane", walk_to_lane[k], k - 2));
+    end
+  endtask
+
+  // a removed producer's tag arrives in the flush cycle and loses its lane to surviving tags of its bank, so
+  // it waits pending while rename presents the register again with consumers in the same group. The rounds
+  // move the pending lane and the new allocation across each other, with pointers and with CAM entries. The
+  // new consumers must wait for the new tag.
+  task automatic test_realloc();
+    int survivors [$];
+    int r;
+    int extra;
+    int delay;
+    profile_default();
+    for (int i = 0; i < 64; i++) begin
+      extra = i % 4;
+      delay = (i / 4) % 4;
+      if (i == 32) mode_write(32'h0);
+      survivors.delete();
+      for (int k = 0; k < 3 + 2 * extra; k++) begin
+        survivors.push_back(script_add(k % 3 == 2 ? FP : ALU, 0, ALLOCATE, 5, NONE, 0, NONE, 0, 300, k % 4 == 0));
+      end
+      flush_starved_tag(survivors, 3, r);
+      reuse_register(r, i % 2 ? LS : FP, 30, cycle + delay);
+    end
+    mode_write(32'h1);
+    $display("FIGURE realloc_rounds 64");
+  endtask
+
   task automatic test_reset_core();
     logic [31:0] value;
     int offset;
@@ -2857,6 +2963,7 @@ module essexite_iq_tb;
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     if (!$value$plusargs("trace_from=%d", trace_from)) trace_from = FOREVER;
     if (!$value$plusargs("trace_to=%d", trace_to)) trace_to = 0;
+    if (!$value$plusargs("inject_single_tag=%d", inject_single_tag)) inject_single_tag = 0;
     void'($urandom(seed));
     reset_model(0);
     profile_default();
@@ -2874,6 +2981,8 @@ module essexite_iq_tb;
       "reset_core": test_reset_core();
       "reset_reg": test_reset_reg();
       "modes": test_modes();
+      "walk_ready": test_walk_ready();
+      "realloc": test_realloc();
       default: fail($sformatf("unknown test %s", test));
     endcase
     drain(4000);
