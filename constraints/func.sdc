@@ -55,7 +55,8 @@ set_output_delay {*}$core -max 4000 [get_ports scan_out]
 set_output_delay {*}$core -min 0 [get_ports scan_out]
 
 # scan data moves only while scan_en is high, which this mode never has, and the shift constraints time these ports
-set_false_path -from [get_ports scan_in]
+# the hold check from the scan inputs is kept, so that the layout repairs it for shift mode
+set_false_path -setup -from [get_ports scan_in]
 set_false_path -to [get_ports scan_out]
 
 # register port interface

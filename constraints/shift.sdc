@@ -32,9 +32,13 @@ set core_inputs [get_ports -filter "direction == input" {disp_* flush_* alu_tag*
 set_input_delay {*}$core -max 4000 $core_inputs
 set_input_delay {*}$core -min 0 $core_inputs
 
-set core_outputs [get_ports {disp_credit iss_* scan_out}]
+set core_outputs [get_ports {disp_credit iss_*}]
 set_output_delay {*}$core -max 4000 $core_outputs
 set_output_delay {*}$core -min 0 $core_outputs
+
+set chain_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+set_output_delay {*}$core -max 4000 $chain_outputs
+set_output_delay {*}$core -min 0 $chain_outputs
 
 # register port
 set register [at_mean_arrival reg_clk]
@@ -46,3 +50,14 @@ set_input_delay {*}$register -min 0 $register_inputs
 set register_outputs [get_ports {reg_ack reg_rdata}]
 set_output_delay {*}$register -max 4000 $register_outputs
 set_output_delay {*}$register -min 0 $register_outputs
+
+# chain 7 ends on the register port's last flop, so its scan output is timed against reg_clk
+set register_chain_output [get_ports {scan_out[7]}]
+set_output_delay {*}$register -max 4000 $register_chain_output
+set_output_delay {*}$register -min 0 $register_chain_output
+
+# register port crossings
+# no scan path runs from reg_clk to clk, since chain 7 only passes into reg_clk behind its lockup latch, so the
+# functional crossings that way keep a one-cycle bound and lose their hold check
+set_max_delay 10000 -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks clk]
+set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]

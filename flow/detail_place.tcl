@@ -3,9 +3,17 @@ source [file join [file dirname [info script]] settings.tcl]
 read_stage scan_stitch
 set block [ord::get_db_block]
 
+# port buffers
+# the clocks are left out, and so is scan_en, which both modes hold constant
+buffer_ports
+
 # slew, capacitance and fanout
+# the constant on scan_en hides the slew of its tree from the repair, while sign-off judges it, so it is
+# lifted for the repair
 estimate_parasitics -placement
+unset_case_analysis [get_ports scan_en]
 repair_design
+set_case_analysis 0 [get_ports scan_en]
 global_connect
 
 # legalize

@@ -1,7 +1,7 @@
 source [file join [file dirname [info script]] settings.tcl]
 source [file join [file dirname [info script]] report.tcl]
 
-read_stage_corners route
+read_stage_corners eco
 set block [ord::get_db_block]
 
 # fill

@@ -113,6 +113,9 @@ $(call stage_stamp,hold): FORCE
 $(call stage_stamp,route): FORCE
 	@$(PYTHON) scripts/stamp.py $@ --text $(REV) flow/route.tcl flow/report.tcl flow/settings.tcl $(SDC_FUNC)
 
+$(call stage_stamp,eco): FORCE
+	@$(PYTHON) scripts/stamp.py $@ --text $(REV) flow/eco.tcl flow/report.tcl flow/settings.tcl $(SDC_FUNC)
+
 $(call stage_stamp,finish): FORCE
 	@$(PYTHON) scripts/stamp.py $@ --text $(REV) flow/finish.tcl flow/report.tcl flow/settings.tcl $(SDC_FUNC)
 
@@ -132,13 +135,21 @@ $(BUILD_DIR)/hold.odb $(BUILD_DIR)/hold.def &: $(BUILD_DIR)/cts.odb $(call stage
 	$(call pnr_check,$(call stage_log,hold))
 	cat $(BUILD_DIR)/hold.rpt
 
-$(BUILD_DIR)/route.odb $(BUILD_DIR)/route.def &: $(BUILD_DIR)/hold.odb $(call stage_stamp,route)
+$(BUILD_DIR)/route.odb $(BUILD_DIR)/route.def $(BUILD_DIR)/route.spef &: \
+		$(BUILD_DIR)/hold.odb $(call stage_stamp,route)
 	$(call pnr,flow/route.tcl,$(call stage_log,route))
 	$(call pnr_check,$(call stage_log,route))
 	cat $(BUILD_DIR)/global_route.rpt $(BUILD_DIR)/route.rpt
 
+# repairs on the extracted wires, rerouted in place
+$(BUILD_DIR)/eco.odb $(BUILD_DIR)/eco.def $(BUILD_DIR)/eco.spef &: $(BUILD_DIR)/route.odb $(BUILD_DIR)/route.spef \
+		$(call stage_stamp,eco)
+	$(call pnr,flow/eco.tcl,$(call stage_log,eco))
+	$(call pnr_check,$(call stage_log,eco))
+	cat $(BUILD_DIR)/eco.rpt
+
 $(BUILD_DIR)/final.odb $(BUILD_DIR)/final.def $(BUILD_DIR)/final.v $(BUILD_DIR)/final.spef &: \
-		$(BUILD_DIR)/route.odb $(call stage_stamp,finish)
+		$(BUILD_DIR)/eco.odb $(call stage_stamp,finish)
 	$(call pnr,flow/finish.tcl,$(call stage_log,finish))
 	$(call pnr_check,$(call stage_log,finish))
 	cat $(BUILD_DIR)/final.rpt

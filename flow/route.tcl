@@ -18,19 +18,11 @@ estimate_parasitics -global_routing
 report_stage global_route
 
 # antennas
-set antenna_violations [check_antennas -report_file $build_dir/route_antenna.rpt]
-if {$antenna_violations > 0} {
-  repair_antennas
-  global_connect
-  set antenna_violations [check_antennas -report_file $build_dir/route_antenna.rpt]
-}
+set antenna_violations [check_and_repair_antennas $build_dir/route_antenna.rpt]
 puts "route: $antenna_violations antenna violations after global routing"
 
 # detailed route
-set bottom [lindex [split $routing_layers -] 0]
-set top [lindex [split $routing_layers -] 1]
-detailed_route -output_drc $build_dir/route_drc.rpt -bottom_routing_layer $bottom -top_routing_layer $top \
-  -droute_end_iter $detail_route_iterations -verbose 1
+route_in_detail $build_dir/route_drc.rpt
 
 # timing repair on the routed wires
 # threshold swaps keep every cell's outline and pins, so the wires stay as routed
@@ -44,18 +36,10 @@ repair_timing -setup -sequence vt_swap
 report_worst_slack -max -digits 1
 
 # the router wires the nets that the repair changed, and restores the patches that the extraction took out
-detailed_route -output_drc $build_dir/route_drc.rpt -bottom_routing_layer $bottom -top_routing_layer $top \
-  -droute_end_iter $detail_route_iterations -verbose 1
+set violations [route_in_detail $build_dir/route_drc.rpt]
 
 write_db $build_dir/route.odb
 write_def $build_dir/route.def
-
-set violations 0
-if {[file exists $build_dir/route_drc.rpt]} {
-  set drc [open $build_dir/route_drc.rpt]
-  set violations [regexp -all -line {^\s*violation type} [read $drc]]
-  close $drc
-}
 puts "route: $violations violations left by the router"
 
 extract_parasitics -ext_model_file $extraction_rules

@@ -124,6 +124,11 @@ set hold_delay_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_
 set global_route_adjustment {M2 0.15 M3 0.2 M4 0.0 M5 0.15 M6 0.0 M7 0.1}
 set detail_route_iterations 64
 
+# post-route repair
+# with both corners in one session the port budgets count from one reference register, where sign-off takes
+# one for each corner, so input paths have read up to 11 ps more hold slack here than there
+set eco_hold_margin 15
+
 # finish
 # each threshold has fillers of its own, since a gap takes the implant of the cells beside it
 set filler_masters {}
@@ -170,4 +175,30 @@ proc read_constraints {clock_tree_built} {
   set ::clock_tree_built $clock_tree_built
   read_sdc $::env(SDC_FUNC)
   set_max_transition -clock_path $clock_max_slew [all_clocks]
+}
+
+# antennas on the global routes, repaired where the check finds any; returns the violations left
+proc check_and_repair_antennas {report} {
+  set violations [check_antennas -report_file $report]
+  if {$violations > 0} {
+    repair_antennas
+    global_connect
+    set violations [check_antennas -report_file $report]
+  }
+  return $violations
+}
+
+# detailed route on the signal layers; returns the violations that the router left in its report
+proc route_in_detail {report} {
+  global routing_layers detail_route_iterations
+  lassign [split $routing_layers -] bottom top
+  detailed_route -output_drc $report -bottom_routing_layer $bottom -top_routing_layer $top \
+    -droute_end_iter $detail_route_iterations -verbose 1
+  set violations 0
+  if {[file exists $report]} {
+    set drc [open $report]
+    set violations [regexp -all -line {^\s*violation type} [read $drc]]
+    close $drc
+  }
+  return $violations
 }
