@@ -74,9 +74,7 @@
       "+test=reset_core",
       "+test=reset_reg",
       "+test=modes +seed=3",
-      "+test=regport",
-      "+test=walk_ready",
-      "+test=realloc +seed=4"
+      "+test=regport"
     ]
   },
   "spec": "doc/plan.rst",

@@ -175,7 +175,7 @@ named by their plusarg, and the other entries are records kept in runs/.
      - serious
      - The status is a ready bit beside the fill count, and the walk writes the count only, so the register
        stays ready. The design already had this form, and the test passes on it.
-     - ``test=walk_ready``, with the walk from two cycles before to two cycles after the lane.
+     - ``test=flush``, whose last rounds move the walk from two cycles before to two cycles after the lane.
    * - R21
      - A removed load's tag arrives in the flush cycle and loses its lane to surviving tags of its bank. Rename
        presents the register again with a consumer in the same group, and the pending lane is granted in the
@@ -187,7 +187,7 @@ named by their plusarg, and the other entries are records kept in runs/.
      - serious
      - A preselected register is dropped in W1 when D1b allocates it in the same cycle, as it already was for
        an allocation in the previous cycle.
-     - ``test=realloc``, which fails without the fix and passes with it.
+     - ``test=dead_load``, whose last 64 rounds fail without the fix and pass with it.
    * - R22
      - The requirements speak of four completion tags. If the datapath also sent a tag for single-cycle uops,
        each would take a second lane, six lane demands a cycle would meet four lanes, and the second lane would

@@ -682,7 +682,9 @@ latency rules hold with their exceptions. Each run is chosen by a plusarg.
    * - ``test=flush``
      - Flushes at every stage, with groups arriving in each of the three cycles after a flush and appending
        to rows that the walk truncates. Producers removed before they issue, with a tag in the flush cycle,
-       and their registers used again after the recovery.
+       and their registers used again after the recovery. A single-cycle producer whose consumers a flush
+       removes, with the walk reaching its row from two cycles before to two cycles after the cycle of its
+       lane, and a later reader that must find the register ready.
    * - ``test=cam_full``
      - Full CAM and relink pauses.
    * - ``test=skid``
@@ -693,14 +695,10 @@ latency rules hold with their exceptions. Each run is chosen by a plusarg.
      - All four completion inputs aimed at one bank while both ALU ports issue single-cycle uops into it,
        with the 200-cycle bound asserted.
    * - ``test=dead_load``
-     - A load whose value has no consumer, its tag starved and its register allocated again.
-   * - ``test=walk_ready``
-     - A single-cycle producer whose consumers a flush removes, with the walk reaching its row from two cycles
-       before to two cycles after the cycle of its lane. A later reader must find the register ready.
-   * - ``test=realloc``
-     - A removed producer's tag that stays pending while its register is allocated again, with consumers in
-       the same group, across every offset between the pending lane and the allocation, with pointers and
-       with CAM entries.
+     - A load whose value has no consumer, its tag starved and its register allocated again. A removed
+       producer's tag that stays pending while its register is allocated again, with consumers in the same
+       group, across the offsets between the pending lane and the allocation, with pointers and with CAM
+       entries.
    * - ``test=reset_core``
      - Core reset in mid-traffic and in each phase of a register access, with an access in the first cycle
        after it.

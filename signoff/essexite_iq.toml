@@ -40,7 +40,7 @@ reason = "read data is held in the core from the access until the next one, and 
 # only while shifting, and shift mode runs both clocks as one 10 ns clock
 [[crossing]]
 scheme = "static"
-from = ["u_regport.u_ack_sync.q"]
+from = ["u_regport.read_data"]
 to = ["scan_out"]
 reason = "scan_out is read only in shift mode, where both clocks are one 10 ns clock; in functional mode scan_en holds every chain"
 

@@ -1977,6 +1977,7 @@ module essexite_iq_tb;
 
     removed_producers();
     flush_walk_sweep();
+    walk_ready_rounds();
     $display("FIGURE flushes %0d", stat_flushes);
     $display("FIGURE removed_uops %0d", stat_removed);
   endtask
@@ -2588,6 +2589,7 @@ module essexite_iq_tb;
     if (starved < 8) fail($sformatf("bench: only %0d dead tags met a bank taken by single-cycle lanes", starved));
     drain(400);
     relink_hold_rounds(1);
+    realloc_rounds();
   endtask
 
   // a first round with a late pause shows when hold-back starts, which fixes the phase of the tick for the
@@ -2616,7 +2618,7 @@ module essexite_iq_tb;
   // a single-cycle producer whose consumers a flush removes around the producer's grant, so that the walk
   // meets the producer's row two cycles before its lane, in the lane's cycle, and two cycles after. The grant
   // follows the tag of a load that the producer reads. The register must stay ready for a later reader.
-  task automatic test_walk_ready();
+  task automatic walk_ready_rounds();
     int load;
     int producer;
     int consumer;
@@ -2666,7 +2668,7 @@ module essexite_iq_tb;
   // it waits pending while rename presents the register again with consumers in the same group. The rounds
   // move the pending lane and the new allocation across each other, with pointers and with CAM entries. The
   // new consumers must wait for the new tag.
-  task automatic test_realloc();
+  task automatic realloc_rounds();
     int survivors [$];
     int r;
     int extra;
@@ -2981,8 +2983,6 @@ module essexite_iq_tb;
       "reset_core": test_reset_core();
       "reset_reg": test_reset_reg();
       "modes": test_modes();
-      "walk_ready": test_walk_ready();
-      "realloc": test_realloc();
       default: fail($sformatf("unknown test %s", test));
     endcase
     drain(4000);
