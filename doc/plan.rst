@@ -519,7 +519,9 @@ own.
 The only crossing is the register port. Its two ``sync_2ff`` are two flops without reset. The held buses are
 constrained with a maximum delay of one ``clk`` period in each direction and are otherwise not timed between the
 clocks. Each bus is launched with or before the signal that qualifies it, and that signal needs at least two
-edges of the receiving clock to pass its synchronizer.
+edges of the receiving clock to pass its synchronizer. In shift mode the paths from ``reg_clk`` to ``clk`` keep
+only a setup bound, since no scan path runs that way, and ``scan_out[7]``, which chain 7 drives from a
+``reg_clk`` flop, is timed against ``reg_clk``.
 
 Clock gates are ``clock_gate`` wrappers around ``ICGx1_ASAP7_75t_R``. They serve each payload entry, the issue
 registers, the skid buffer positions and the counters. Their test enable is ``scan_en``.
@@ -531,6 +533,10 @@ netlist and one chain order.
 
 Timing is signed off at SS, 0.63 V and 100 C with 5% OCV, and hold also at FF. SLVT cells are at most 25% of
 the cells. The port budgets are given in Essexite-IQ interface.
+
+Every data port meets a buffer. Hold is repaired at both corners after the clock tree, with a 15 ps margin, and
+once more after routing on the extracted wires, in a stage that also repairs slew and capacitance. That stage
+moves only the cells that it adds or resizes, and the router rewires only the nets that they touch.
 
 W1 and D1 are the paths at risk. W1 starts from flops, namely the lane tags registered in P, the preselected
 pending registers and the registered fresh tags. On the trial netlist D1 measured 1.05 to 1.15 ns before wires

@@ -2657,8 +2657,11 @@ module essexite_iq_tb;
       expect_issued_by(later, later, uop_cycle[script_uop[later]] + 6, "reader of a producer whose consumers were walked");
       drain(200);
     end
-    $display("FIGURE walk_rounds_by_offset_to_lane %0d %0d %0d %0d %0d", walk_to_lane[0], walk_to_lane[1],
-             walk_to_lane[2], walk_to_lane[3], walk_to_lane[4]);
+    $display("FIGURE walk_rounds_two_before_lane %0d", walk_to_lane[0]);
+    $display("FIGURE walk_rounds_one_before_lane %0d", walk_to_lane[1]);
+    $display("FIGURE walk_rounds_with_lane %0d", walk_to_lane[2]);
+    $display("FIGURE walk_rounds_one_after_lane %0d", walk_to_lane[3]);
+    $display("FIGURE walk_rounds_two_after_lane %0d", walk_to_lane[4]);
     for (int k = 0; k < 5; k++) begin
       if (walk_to_lane[k] < 3) fail($sformatf("bench: only %0d walks %0d cycles from the lane", walk_to_lane[k], k - 2));
     end
