@@ -1,6 +1,9 @@
 include = "signoff/essexite_iq.limits.toml"
 design = "design.json"
 
+# the clock and constraint audit of the flat block, about 92,000 cells, takes close to an hour a mode
+patience = 6
+
 [files]
 synth = "build/synth/essexite_iq.v"
 def = "build/base/final.def"
