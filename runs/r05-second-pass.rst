@@ -103,12 +103,10 @@ record         N/A                  49 figures written to ``runs/signoff.csv``
 The reruns (``--only``) read the same layout. The bench's figures in ``runs/signoff.csv`` were renewed from the
 twelve-run bench with ``--only bench --record``.
 
-The clock and constraint audit was started again on the same layout with patience 6, which gives it two hours
-(``--only clocks,sdc,constrained,exceptions``). It had not ended when this record was written, and the four
-checks stand in the pending list. Two runs bear on them. The early run on the placed design (``make
-ci-early``) passed sdc (21 of 21), constrained (19 of 19) and exceptions (3 of 3) with the same constraints.
-An ``--only`` run of clocks on the frozen netlist, laid out by the same flow scripts, passed every item: clock
-slew 30.1 ps at TT (at most 60) and port skew 12.7 ps at SS (at most 53.3).
+The clock and constraint audit was run again on the same layout with patience 6, which gives it two hours
+(``--only clocks,sdc,constrained,exceptions``). It took 93 minutes and passed clocks (16 of 16; clock slew 32.5
+ps at TT against 60, port skew 17.9 ps at SS against 53.3), sdc (21 of 21), constrained (19 of 19) and
+exceptions (3 of 3; 10 exceptions cover 374 of 41,022 timed endpoints).
 
 Checks of our own
 -----------------
