@@ -81,3 +81,8 @@ min = 3.9
 [[goal]]
 figure = "bench_dispatch_per_cycle"
 min = 3.9
+
+# outline at 42 % utilization, about 1.8 wide to 1 tall, fixed at RTL freeze
+[[goal]]
+figure = "die_area_um2"
+max = 33100
