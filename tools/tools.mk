@@ -50,6 +50,13 @@ equiv = $(PYTHON) tools/equiv.py --top $(TOP) --netlist $(1) --folder $(2) --sta
 	--libs '$(SYNTH_LIBS)' --rtl '$(RTL)' --models '$(MACRO_MODELS)' --threads $(THREADS) \
 	--gatesyn $(GATESYN) --eqcheck $(EQCHECK) </dev/null >$(3) 2>&1 || $(call show_log,$(3))
 
+# $(call equiv_netlists,GOLDEN,CANDIDATE,FOLDER,LOG): two netlists of the layout, register by register, with the scan
+# chains live; the checker refuses paths through links and inputs in its own folder, so it runs in the real folder
+equiv_netlists = rm -rf $(3) && mkdir -p $(3)/in && cp $(1) $(3)/in/golden.v && cp $(2) $(3)/in/candidate.v && \
+	libs="$$(for lib in $(SYNTH_LIBS); do printf -- '--lib %s ' "$$(realpath $$lib)"; done)" && cd "$$(realpath $(3))" && \
+	$(EQCHECK) in/golden.v in/candidate.v --top $(TOP) $$libs --paired --clock clk --clock reg_clk \
+	--threads $(THREADS) --wall 1500 --report report.json --log eqcheck.log </dev/null >$(abspath $(4)) 2>&1
+
 # the machine's own tools, which no package manager serves
 tool_commands = $(GATESYN) $(LAYPNR) $(EQCHECK) $(POPPY) $(VERILATOR) openroad signoff
 
