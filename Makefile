@@ -121,24 +121,57 @@ place: $(DETAIL_PLACED_DEF)
 layout: $(LAYOUT_RESULTS)
 
 # equivalence of the last netlist of the flow with the RTL
-equiv: $(BUILD)/equiv/passed
+EQUIV_DIR ?= $(BUILD)/equiv
+equiv: $(EQUIV_DIR)/passed
 
-$(STAMPS)/equiv.sha: FORCE | $(EQUIV_NETLIST) $(NETLIST)
+$(STAMPS)/$(notdir $(EQUIV_DIR)).sha: FORCE | $(EQUIV_NETLIST) $(NETLIST)
 	@$(PYTHON) scripts/stamp.py $@ --text $(EQUIV_NETLIST) $(EQUIV_NETLIST) $(RTL) $(MACRO_MODELS) tools/equiv.py
 
-$(BUILD)/equiv/passed: $(STAMPS)/equiv.sha
+$(EQUIV_DIR)/passed: $(STAMPS)/$(notdir $(EQUIV_DIR)).sha
 	@mkdir -p $(@D)
 	$(call equiv,$(EQUIV_NETLIST),$(@D)/job,$(@D)/equiv.log)
 	touch $@
 
-# sign-off of the final base layout, which the layout's rules make
-FINAL_DEF ?= $(BUILD)/base/final.def
-FINAL_GDS ?= $(BUILD)/base/final.gds
+# the final netlists of the two revisions, proved equal with the scan chains live
+REVISIONS_DIR := $(BUILD)/equiv_revisions
+.PHONY: equiv-revisions equiv-revisions-fails
 
-# the sign-off command, then the checks of our own that it does not make
-signoff: $(NETLIST) $(FINAL_DEF) $(FINAL_GDS)
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS)
-	$(MAKE) --no-print-directory check-floorplan scan-sim reset-sim slvt $(CLOCK_SKEW_REPORTS)
+equiv-revisions: $(BUILD)/base/final.v $(BUILD)/strip/final.v | $(SYNTH_LIBS)
+	$(call equiv_netlists,$(BUILD)/base/final.v,$(BUILD)/strip/final.v,$(REVISIONS_DIR),$(REVISIONS_DIR).log) \
+		|| { tail -n 20 $(REVISIONS_DIR).log; exit 1; }
+	grep -E 'golden:|candidate:|accepted' $(REVISIONS_DIR).log
+
+# the proof must fail once the first flops of chains 0 and 1 of strip take each other's scan input
+equiv-revisions-fails: $(BUILD)/base/final.v $(BUILD)/strip/final.v | $(SYNTH_LIBS)
+	@mkdir -p $(REVISIONS_DIR)_swapped
+	$(PYTHON) scripts/swap_scan_inputs.py --report $(BUILD)/strip/scan_chains.rpt --chains 0 1 $(BUILD)/strip/final.v \
+		$(REVISIONS_DIR)_swapped/strip.v
+	if $(call equiv_netlists,$(BUILD)/base/final.v,$(REVISIONS_DIR)_swapped/strip.v,$(REVISIONS_DIR)_swapped/job,$(REVISIONS_DIR)_swapped.log); \
+		then echo "the revisions were proved equal with two chains of strip exchanged"; exit 1; fi
+	tail -n 4 $(REVISIONS_DIR)_swapped.log
+
+# sign-off of both revisions from one synthesis: base, then strip from base's scan-stitched netlist; the
+# command's two runs go one after the other, because each takes up to 36 GB at this size
+SIGNOFF_FLAGS ?=
+.PHONY: signoff own-checks
+
+signoff:
+	$(MAKE) --no-print-directory REV=base layout
+	$(MAKE) --no-print-directory REV=strip layout
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/$(TOP)_strip.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	exit $$status
+
+# the checks of our own that the command does not make, on both revisions
+own-checks:
+	status=0; \
+	$(MAKE) --no-print-directory -k REV=base check-floorplan scan-sim reset-sim slvt clock-skew || status=1; \
+	$(MAKE) --no-print-directory -k REV=strip check-floorplan scan-sim slvt clock-skew \
+		equiv EQUIV_NETLIST=$(BUILD)/strip/final.v EQUIV_DIR=$(BUILD)/equiv_strip || status=1; \
+	$(MAKE) --no-print-directory equiv-revisions || status=1; \
+	exit $$status
 
 # netlist checks of our own, on the routed netlist
 LAST_NETLIST ?= $(BUILD_DIR)/final.v

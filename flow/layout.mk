@@ -174,6 +174,9 @@ $(CLOCK_SKEW_REPORTS) &: $(BUILD_DIR)/final.odb $(BUILD_DIR)/final.spef $(call s
 	done
 	head -n 9 $(CLOCK_SKEW_REPORTS)
 
+.PHONY: clock-skew
+clock-skew: $(CLOCK_SKEW_REPORTS)
+
 # picture of the routed design
 # the picture script reads detail_place.def in its build folder, so a folder of its own links the final DEF
 # under that name
