@@ -87,7 +87,7 @@ $(LAYOUT_PICTURE) $(BUILD_DIR)/macros.png &: $(DETAIL_PLACED_DEF) flow/picture.t
 	QT_QPA_PLATFORM=offscreen openroad -exit -no_splash -threads $(THREADS) flow/picture.tcl \
 		</dev/null >$(BUILD_DIR)/picture.log 2>&1 || $(call show_log,$(BUILD_DIR)/picture.log)
 
-.PHONY: picture check-floorplan check-floorplan-fails
+.PHONY: picture check-floorplan check-floorplan-fails check-floorplan-strip-fails
 picture: $(LAYOUT_PICTURE)
 
 check-floorplan: $(DETAIL_PLACED_DEF)
@@ -97,6 +97,18 @@ check-floorplan: $(DETAIL_PLACED_DEF)
 check-floorplan-fails: $(GLOBAL_PLACED_DEF)
 	! $(PYTHON) scripts/check_floorplan.py --pin-order tests/cases/pin_order_swapped.csv >$(BUILD_DIR)/check_floorplan_fails.log
 	grep '^FAIL pin sides and order' $(BUILD_DIR)/check_floorplan_fails.log
+
+# the strip check must refuse a copy of the strip DEF with a south and a north pin one M3 track to the east
+# of where base has them (36 database units at 1000 a micron)
+PIN_MOVED_DEF := $(BUILD_DIR)/pin_moved.def
+
+check-floorplan-strip-fails: $(GLOBAL_PLACED_DEF)
+	test $(REV) = strip || { echo "run with REV=strip"; exit 1; }
+	awk '/^ *- (alu_tag\[0\]|ld_tag_valid) / {pin = 1} pin && /FIXED/ {$$4 += 36; pin = 0} 1' $< > $(PIN_MOVED_DEF)
+	test $$(diff $< $(PIN_MOVED_DEF) | grep -c '^>') = 2
+	! $(PYTHON) scripts/check_floorplan.py --def $(PIN_MOVED_DEF) >$(BUILD_DIR)/check_floorplan_strip_fails.log
+	grep '^FAIL south and west pins as base: alu_tag\[0\] M3' $(BUILD_DIR)/check_floorplan_strip_fails.log
+	grep '^FAIL north pins as base: ld_tag_valid M3' $(BUILD_DIR)/check_floorplan_strip_fails.log
 
 # layout of $(REV) from the clock tree to the routed database, GDS and the reports that sign-off reads
 FINAL_LAYOUT_DEF := $(BUILD_DIR)/final.def

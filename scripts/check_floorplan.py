@@ -57,16 +57,37 @@ def read_def(path):
         if "+ USE POWER" in statement or "+ USE GROUND" in statement:
             continue
         layer = re.search(r"\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", statement)
-        placement = re.search(r"\+ (PLACED|FIXED|COVER) \( (-?\d+) (-?\d+) \)", statement)
+        placement = re.search(r"\+ (PLACED|FIXED|COVER) \( (-?\d+) (-?\d+) \) (\S+)", statement)
         if not layer or not placement:
             pins[name] = None
             continue
         box = [int(value) for value in layer.groups()[1:]]
         x = int(placement.group(2)) + (box[0] + box[2]) / 2
         y = int(placement.group(3)) + (box[1] + box[3]) / 2
-        pins[name] = (layer.group(1), x / units, y / units)
+        shape = (tuple(value / units for value in box), placement.group(4))
+        pins[name] = (layer.group(1), x / units, y / units, shape)
     routed_layers = set(re.findall(r"(?:ROUTED|NEW) (M\d)", text.split("\nNETS ", 1)[1])) if "\nNETS " in text else set()
     return die, rows, components, pins, routed_layers
+
+
+def core_rows(rows):
+    """Left edge, bottom, width, row count and row pitch of the core, from its rows."""
+    heights = sorted({y for _, y, _ in rows})
+    pitch = (heights[-1] - heights[0]) / (len(heights) - 1) if len(heights) > 1 else 0.0
+    left = min(x for x, _, _ in rows)
+    return left, heights[0], max(right for _, _, right in rows) - left, len(heights), pitch
+
+
+def placed_area(components, sizes):
+    return sum(sizes[master][0] * sizes[master][1] for _, master, _ in components
+               if master in sizes and not master.startswith(("FILLER", "DECAP")))
+
+
+def describe(pin):
+    if pin is None:
+        return "not placed"
+    layer, x, y, (box, orientation) = pin
+    return f"{layer} ({x:.3f}, {y:.3f}) {box[2] - box[0]:.3f} x {box[3] - box[1]:.3f} {orientation}"
 
 
 class Report:
@@ -90,18 +111,25 @@ def main():
     parser.add_argument("--def", dest="def_file", default=build / "scan_stitch.def", type=Path)
     parser.add_argument("--scan", default=build / "scan_chains.rpt", type=Path)
     parser.add_argument("--pin-order", default=ROOT / "flow" / "pin_order.csv", type=Path)
-    parser.add_argument("--base-def", default=ROOT / "build" / "base" / "scan_stitch.def", type=Path)
+    parser.add_argument("--base-def", default=ROOT / "build" / "base" / "detail_place.def", type=Path)
     arguments = parser.parse_args()
 
     settings = flow_settings([
         "platform_dir", "tech_lef", "cell_lefs", "macro_lef", "macro_master", "core_width", "core_height",
-        "base_core_height", "core_margin", "die_width", "die_height", f"utilization_target({arguments.revision})",
+        "base_core_height", "core_margin", "die_width", "die_height", "utilization_target(base)",
+        f"utilization_target({arguments.revision})",
         "utilization_tolerance", "macro_keepout_share", "routing_layers", "scan_chains", "scan_sync_first_stage",
         "scan_late_clock", "scan_late_chain", "scan_lockup_master",
     ], arguments.revision)
     report = Report()
     die, rows, components, pins, routed_layers = read_def(arguments.def_file)
     print(f"checking {arguments.def_file} ({arguments.revision})")
+    base = arguments.revision != "base" and arguments.base_def.is_file()
+    if base:
+        base_die, base_rows, base_components, base_pins, _ = read_def(arguments.base_def)
+        print(f"against {arguments.base_def}")
+    elif arguments.revision != "base":
+        report.check("base layout", False, f"no {arguments.base_def} to compare with")
 
     # outline
     die_width = float(settings["die_width"])
@@ -109,17 +137,38 @@ def main():
     report.check("outline", abs(die[2] - die_width) < 1e-3 and abs(die[3] - die_height) < 1e-3,
                  f"die {die[2]:.3f} x {die[3]:.3f} um, settings {die_width:.3f} x {die_height:.3f} um")
 
+    # core against base: base's rows scaled by the ratio of the utilization targets, cut from the north
+    left, bottom, width, count, pitch = core_rows(rows)
+    target = float(settings[f"utilization_target({arguments.revision})"])
+    if base:
+        base_left, base_bottom, base_width, base_count, base_pitch = core_rows(base_rows)
+        share = float(settings["utilization_target(base)"]) / target
+        expected = round(base_count * share)
+        same = [(pitch, base_pitch), (width, base_width), (left, base_left), (bottom, base_bottom),
+                (die[2], base_die[2]), (die[3] - count * pitch, base_die[3] - base_count * base_pitch)]
+        good = count == expected and all(abs(here - there) < 1e-6 for here, there in same)
+        report.check("core as base", good,
+                     f"{count} rows, {count * pitch:.3f} x {width:.3f} um from ({left:.3f}, {bottom:.3f}); base "
+                     f"{base_count} rows, {base_count * base_pitch:.3f} x {base_width:.3f} um from "
+                     f"({base_left:.3f}, {base_bottom:.3f}), times {share:.4f} is {expected} rows")
+
     # utilization over the core, with taps and macros
     sizes = lef_sizes(settings["cell_lefs"].split() + [settings["macro_lef"]])
     core_margin = float(settings["core_margin"])
     core_area = float(settings["core_width"]) * float(settings["core_height"])
-    area = sum(sizes[master][0] * sizes[master][1] for _, master, _ in components
-               if master in sizes and not master.startswith(("FILLER", "DECAP")))
+    area = placed_area(components, sizes)
     utilization = 100 * area / core_area
-    target = float(settings[f"utilization_target({arguments.revision})"])
     tolerance = float(settings["utilization_tolerance"])
     report.check("utilization", abs(utilization - target) <= tolerance,
-                 f"{utilization:.1f}% against {target:.0f}% +- {tolerance:.0f}")
+                 f"{utilization:.1f}% against {target:g}% +- {tolerance:g}")
+    if base:
+        rows_area = width * count * pitch
+        base_rows_area = base_width * base_count * base_pitch
+        base_area = placed_area(base_components, sizes)
+        good = abs(100 * (area - base_area) / rows_area) <= tolerance
+        report.check("utilization as base", good,
+                     f"{100 * area / rows_area:.1f}% on these rows; base {100 * base_area / base_rows_area:.1f}% on its "
+                     f"own, {100 * base_area / rows_area:.1f}% on these, +- {tolerance:g}")
 
     # macros
     macro = settings["macro_master"]
@@ -140,14 +189,11 @@ def main():
             wrong.append(f"{name} {location[2] if location else 'unplaced'} (expected {expected})")
     report.check("macro orientation", not wrong, "copy a mirrored (FN), copy b unmirrored (N)" if not wrong
                  else "; ".join(wrong))
-    if arguments.revision != "base":
-        if arguments.base_def.is_file():
-            base_macros = {name: location for name, master, location in read_def(arguments.base_def)[2] if master == macro}
-            moved = [name for name, location in macros if base_macros.get(name) != location]
-            report.check("macros as in base", not moved, f"16 macros where {arguments.base_def.name} has them" if not moved
-                         else "moved: " + " ".join(moved))
-        else:
-            report.check("macros as in base", False, f"no {arguments.base_def} to compare with")
+    if base:
+        base_macros = {name: location for name, master, location in base_components if master == macro}
+        moved = [name for name, location in macros if base_macros.get(name) != location]
+        report.check("macros as in base", not moved, f"16 macros where {arguments.base_def.name} has them" if not moved
+                     else "moved: " + " ".join(moved))
 
     # pins against the pin-order file, and every port listed in the flow's own
     with open(arguments.pin_order) as handle:
@@ -163,7 +209,7 @@ def main():
         if pin is None:
             misplaced.append(f"{row['pin']} not placed")
             continue
-        layer, x, y = pin
+        layer, x, y, _ = pin
         coordinate = float(row["coordinate"])
         on_edge = {"south": y < 1.0, "north": y > die[3] - 1.0, "west": x < 1.0}.get(row["edge"], False)
         along = y if row["edge"] == "west" else x
@@ -181,6 +227,38 @@ def main():
                 misplaced.append(f"{edge} edge: {following} (order {order + 1}) is not beyond {pin} (order {order})")
     report.check("pin sides and order", not misplaced,
                  f"{len(listed)} pins from {arguments.pin_order.name}" if not misplaced else "; ".join(misplaced[:12]))
+
+    # pins against base: south and west pins unchanged, north pins lowered with the north edge
+    if base:
+        drop = base_die[3] - die[3]
+        edges = {"south": [], "west": [], "north": []}
+        for name, pin in base_pins.items():
+            if pin and pin[2] < 1.0:
+                edges["south"].append(name)
+            elif pin and pin[1] < 1.0:
+                edges["west"].append(name)
+            elif pin and pin[2] > base_die[3] - 1.0:
+                edges["north"].append(name)
+        moved = []
+        for name in edges["south"] + edges["west"]:
+            if pins.get(name) != base_pins[name]:
+                moved.append(f"{name} {describe(pins.get(name))}, base {describe(base_pins[name])}")
+        report.check("south and west pins as base", bool(edges["south"] and edges["west"]) and not moved,
+                     f"{len(edges['south'])} south and {len(edges['west'])} west pins of {arguments.base_def.name}"
+                     if not moved else "; ".join(moved[:12]))
+        moved = []
+        for name in edges["north"]:
+            layer, x, y, _ = base_pins[name]
+            pin = pins.get(name)
+            if pin is None or pin[0] != layer or pin[1] != x or abs(pin[2] - (y - drop)) > 1e-6:
+                moved.append(f"{name} {describe(pin)}, base {describe(base_pins[name])} lowered by {drop:.3f} um")
+        order = sorted(edges["north"], key=lambda name: base_pins[name][1])
+        here = sorted((name for name in order if pins.get(name)), key=lambda name: pins[name][1])
+        if here != order:
+            moved.append("north pins out of base's order")
+        report.check("north pins as base", not moved,
+                     f"{len(order)} north pins at base's x and layer, {drop:.3f} um lower" if not moved
+                     else "; ".join(moved[:12]))
 
     # scan chains
     chains = {}
