@@ -52,10 +52,10 @@ set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
 
 # utilization targets hold after the clock tree and hold buffers; the placed design is checked against them
-# with room for what those steps add
+# with room for what those steps add, which is at most 1.3 points (strip, 46.9 % placed, 48.2 % final)
 set utilization_target(base) 42
 set utilization_target(strip) 47
-set utilization_tolerance 4
+set utilization_tolerance 1.5
 set macro_keepout_share 0.12
 
 # pins
