@@ -82,13 +82,21 @@ $(BUILD_DIR)/detail_place.odb $(BUILD_DIR)/detail_place.def $(BUILD_DIR)/detail_
 	$(call pnr_check,$(call stage_log,detail_place))
 	cat $(BUILD_DIR)/detail_place.rpt
 
-# picture of the placed design
-$(LAYOUT_PICTURE) $(BUILD_DIR)/macros.png &: $(DETAIL_PLACED_DEF) flow/picture.tcl
+# pictures of the placed design
+$(LAYOUT_PICTURE) $(BUILD_DIR)/macros.png $(BUILD_DIR)/floorplan.png &: $(DETAIL_PLACED_DEF) flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen openroad -exit -no_splash -threads $(THREADS) flow/picture.tcl \
 		</dev/null >$(BUILD_DIR)/picture.log 2>&1 || $(call show_log,$(BUILD_DIR)/picture.log)
 
-.PHONY: picture check-floorplan check-floorplan-fails check-floorplan-strip-fails
+# the floorplan picture kept in runs/, cut to 16 colours to stay small
+FLOORPLAN_PICTURE := runs/floorplan_$(REV).png
+
+$(FLOORPLAN_PICTURE): $(BUILD_DIR)/floorplan.png
+	magick $< -colors 16 -define png:compression-level=9 $@
+
+.PHONY: picture floorplan-picture check-floorplan check-floorplan-fails check-floorplan-strip-fails
 picture: $(LAYOUT_PICTURE)
+
+floorplan-picture: $(FLOORPLAN_PICTURE)
 
 check-floorplan: $(DETAIL_PLACED_DEF)
 	$(PYTHON) scripts/check_floorplan.py --def $(DETAIL_PLACED_DEF)
