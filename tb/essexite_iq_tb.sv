@@ -1978,6 +1978,8 @@ module essexite_iq_tb;
     removed_producers();
     flush_walk_sweep();
     walk_ready_rounds();
+    flush_grant_rounds();
+    walk_alloc_rounds();
     $display("FIGURE flushes %0d", stat_flushes);
     $display("FIGURE removed_uops %0d", stat_removed);
   endtask
@@ -2115,6 +2117,172 @@ module essexite_iq_tb;
       flush_starved_tag(survivors, 3 + i, r);
       reuse_register(r, i % 2 ? FP : LS, 30 + 10 * i, 0);
     end
+  endtask
+
+  // two sets of a store, a multi-cycle ALU uop, an FP uop and a single-cycle uop read loads whose tags come a
+  // cycle apart, so the first set is granted in G and the second in G+1, and readers of their results wait. A
+  // flush that keeps both loads comes in G+1, G or G-1. No removed uop may issue from F+2 on, and the
+  // registers of the removed producers, presented again from F+1 on, must wait for their new producers.
+  task automatic flush_grant_rounds();
+    int load [2];
+    int member [2][4];
+    int reader;
+    int again;
+    int first;
+    int count;
+    int flush_at;
+    int grant;
+    int lead;
+    int id;
+    int expected;
+    int missed;
+    int rounds [3];
+    for (int k = 0; k < 3; k++) rounds[k] = 0;
+    for (int i = 0; i < 12; i++) begin
+      lead = i % 3 - 1;
+      for (int g = 0; g < 2; g++) load[g] = script_add(LS, 0, ALLOCATE, -1, NONE, 0, NONE, 0, 300, g == 0);
+      for (int g = 0; g < 2; g++) begin
+        member[g][0] = script_add(LS, 0, NONE, 0, SCRIPTED, load[g], NONE, 0, 1, 1);
+        member[g][1] = script_add(ALU, 0, ALLOCATE, -1, NONE, 0, SCRIPTED, load[g], 2 + i % 3, 0);
+        member[g][2] = script_add(FP, 0, ALLOCATE, -1, SCRIPTED, load[g], NONE, 0, 3, 0);
+        member[g][3] = script_add(ALU, 1, ALLOCATE, -1, NONE, 0, SCRIPTED, load[g], 1, 0);
+      end
+      for (int g = 0; g < 2; g++) begin
+        void'(script_add(FP, 0, NONE, 0, SCRIPTED, member[g][1], SCRIPTED, member[g][2], 1, g == 0));
+        reader = script_add(ALU, 0, NONE, 0, SCRIPTED, member[g][3], NONE, 0, 1, 0);
+      end
+      wait_presented(reader, 100);
+      wait_issued(load[1], 100);
+      grant = cycle + 9;
+      retime_tag(script_uop[load[0]], grant - 3);
+      retime_tag(script_uop[load[1]], grant - 2);
+      flush_at = grant - lead;
+      while (cycle < flush_at - 1) @(posedge clk);
+      flush_next(script_seq(load[1]));
+      @(posedge clk);
+
+      // registers of the removed producers again, from F+1
+      count = 0;
+      first = script_count;
+      for (int g = 0; g < 2; g++) begin
+        for (int k = 1; k < 4; k++) begin
+          id = script_uop[member[g][k]];
+          if (uop_removed_at[id] != flush_at) continue;
+          again = script_add(count % 2 ? FP : LS, 0, EXPLICIT, uop_dst[id], NONE, 0, NONE, 0, 20 + 4 * count,
+                             count % 2 == 0);
+          script_at[again] = flush_at + 1;
+          void'(script_add(k == 3 ? ALU : FP, k == 3, NONE, 0, count % 2 ? SCRIPTED : NONE, again,
+                           count % 2 ? NONE : SCRIPTED, again, 1, 0));
+          count++;
+        end
+      end
+      if (count > 0) begin
+        wait_presented(first, 20);
+        if (uop_cycle[script_uop[first]] != flush_at + 1) begin
+          fail($sformatf("bench: a removed producer's register came again in cycle %0d, flush in cycle %0d",
+                         uop_cycle[script_uop[first]], flush_at));
+        end
+      end
+      drain(300);
+
+      // the sets are seen on iss_* exactly when granted before F+1
+      missed = 0;
+      for (int g = 0; g < 2; g++) begin
+        for (int k = 0; k < 4; k++) begin
+          id = script_uop[member[g][k]];
+          expected = grant + g <= flush_at ? grant + g + 1 : -1;
+          if (uop_issue[id] != expected) begin
+            fail($sformatf("%s granted in cycle %0d issued in cycle %0d, expected %0d (flush in cycle %0d)",
+                           describe(id), grant + g, uop_issue[id], expected, flush_at));
+            missed = 1;
+          end
+        end
+      end
+      if (!missed) rounds[lead + 1]++;
+    end
+    $display("store and multi-cycle grants: %0d rounds in F-1 and F, %0d in F and F+1, %0d in F+1 and F+2", rounds[0],
+             rounds[1], rounds[2]);
+  endtask
+
+  // a removed reader of load p holds entry e, linked in slot 0 of p's row, and the walk lowers p's fill count
+  // from 1 to 0 in its last cycle X. p's tag moves its lane's row read from X-3 to X+2. The first group after
+  // the recovery takes entry e for a uop whose source on the same side waits on load q, and that uop must wait
+  // for q's tag. Entry e is entry 0, or entry 1 behind a removed reader of p's bank that the walk visits first.
+  task automatic walk_alloc_rounds();
+    int q;
+    int a;
+    int p;
+    int first;
+    int reader;
+    int filler;
+    int fresh;
+    int side;
+    int length;
+    int offset;
+    int flush_at;
+    int walk_end;
+    int seen_end;
+    int hits [6];
+    for (int k = 0; k < 6; k++) hits[k] = 0;
+    for (int i = 0; i < 24; i++) begin
+      offset = i % 6 - 3;
+      length = i < 12 ? 1 : 2;
+      side = (i / 6) % 2;
+      q = script_add(LS, 0, ALLOCATE, -1, NONE, 0, NONE, 0, 300, 1);
+      a = script_add(LS, 0, ALLOCATE, i % 8, NONE, 0, NONE, 0, 300, 0);
+      p = script_add(LS, 0, ALLOCATE, i % 8, NONE, 0, NONE, 0, 300, 0);
+      if (length == 2) begin
+        first = script_add(LS, 0, NONE, 0, SCRIPTED, a, NONE, 0, 1, 1);
+        script_at[first] = FOREVER;
+      end
+      reader = script_add(FP, 0, NONE, 0, side ? NONE : SCRIPTED, p, side ? SCRIPTED : NONE, p, 1, 1);
+      script_at[reader] = FOREVER;
+      if (length == 2) begin
+        filler = script_add(ALU, 1, NONE, 0, NONE, 0, NONE, 0, 1, 1);
+        script_at[filler] = FOREVER;
+      end
+      fresh = script_add(i % 2 ? ALU : FP, 0, NONE, 0, side ? NONE : SCRIPTED, q, side ? SCRIPTED : NONE, q, 1,
+                         length == 1);
+      script_at[fresh] = FOREVER;
+      wait_issued(p, 100);
+      if (length == 2) script_at[first] = cycle + 1;
+      script_at[reader] = cycle + 1;
+      wait_presented(reader, 20);
+      if (pending.size() != length) fail($sformatf("bench: %0d uops held, %0d expected", pending.size(), length));
+      flush_at = cycle + 8;
+      walk_end = flush_at + 1 + length;
+      retime_tag(script_uop[p], walk_end - 1 + offset);
+      retime_tag(script_uop[q], walk_end + 16);
+      retime_tag(script_uop[a], walk_end + 20);
+      if (length == 2) script_at[filler] = flush_at + 1;
+      script_at[fresh] = flush_at + 1;
+      while (cycle < flush_at - 1) @(posedge clk);
+      flush_next(script_seq(p));
+      wait_issued(fresh, 200);
+
+      // the credits show the walk's last cycle, the first credit after it being driven in X+2
+      seen_end = -1;
+      for (int c = flush_at + 2; c < flush_at + 12; c++) begin
+        if (credit_at[c] != 0) begin
+          seen_end = c - 2;
+          break;
+        end
+      end
+      if (seen_end != walk_end || uop_cycle[script_uop[fresh]] != flush_at + 1 ||
+          uop_tag_cycle[script_uop[p]] != walk_end - 1 + offset) begin
+        fail($sformatf("bench: walk ended in %0d, expected %0d, new uop presented in %0d, tag in %0d", seen_end,
+                       walk_end, uop_cycle[script_uop[fresh]], uop_tag_cycle[script_uop[p]]));
+      end else if (uop_issue[script_uop[fresh]] < uop_tag_cycle[script_uop[q]] + 4) begin
+        fail($sformatf("%s in the walked entry issued in cycle %0d, before its producer's tag of cycle %0d allows",
+                       describe(script_uop[fresh]), uop_issue[script_uop[fresh]], uop_tag_cycle[script_uop[q]]));
+      end else begin
+        hits[offset + 3]++;
+      end
+      drain(300);
+    end
+    $display("walked entry reuse, lane row read at X-3 %0d, X-2 %0d, X-1 %0d, X %0d (aligned), X+1 %0d, X+2 %0d",
+             hits[0], hits[1], hits[2], hits[3], hits[4], hits[5]);
+    if (hits[3] < 3) fail($sformatf("bench: only %0d rounds with the lane in the walk's last cycle", hits[3]));
   endtask
 
   task automatic test_cam_full();
