@@ -5,7 +5,7 @@ Design review
 Each row is a fault that was shown by a concrete case. Rows R1 to R15 come from the review of the architecture
 before design work began. Rows R16 to R19 come from the same review of the departures from it (Essexite-IQ
 specification, section Departures from Essexite-IQ architecture) and of the split of D1 that the trial netlist
-required. Rows R20 to R23 come from a second review of the architecture and the requirements, and each was run
+required. Rows R20 to R25 come from a second review of the architecture and the requirements, and each was run
 as a directed test on the design. Every fix is part of the specification. Tests are runs of the top testbench ``essexite_iq_tb``,
 named by their plusarg, and the other entries are records kept in runs/.
 
@@ -204,3 +204,32 @@ named by their plusarg, and the other entries are records kept in runs/.
        The design already had this form, and the test passes on it.
      - ``test=skid`` and ``test=cam_full``, which assert at most five groups presented during a relink pause
        (the D1b register and the four queue positions) and that no uop is lost.
+   * - R24
+     - A store or a multi-cycle uop is granted, its entry is freed, and a flush in the next cycle removes it
+       while its payload is being read. With the payload read in W1, a uop granted in the flush cycle F would
+       reach ``iss_*`` in F+2, after its entry had gone and beyond the reach of the kill. An execution unit
+       would then perform a removed store, or send a tag for a register that rename may already have
+       presented again.
+     - serious
+     - The payload is read in P from the grant, so a uop granted in F is on ``iss_*`` in F+1, and a grant in
+       F+1 is not loaded into its issue register because the flush kills its entry in that cycle. The
+       interface states as a rule for the execution units that they discard a removed uop received in F+1,
+       and that none is valid from F+2 on. The design already had this form, and the test passes on it.
+     - ``test=flush``, whose rounds grant a store, a multi-cycle ALU uop, an FP uop and a single-cycle uop in
+       F-1 and F, in F and F+1, and in F+1 and F+2, and present the removed producers' registers again from
+       F+1 with readers that must wait for the new producers.
+   * - R25
+     - A surviving producer's row holds in slot 0 the pointer of a removed reader in entry e, and the walk
+       lowers the fill count from 1 to 0 in its last cycle X. The producer's lane reads the row in X, still
+       sees a count of 1, and sets a ready bit of e when it decodes the row in X+1. If D1b resumed in X+1
+       and gave e to a new uop whose source on that side waits, the new uop could issue before its producer.
+     - serious
+     - None needed. D1b takes no group before X+2, because it uses only a scoreboard read made outside
+       recovery, and X+1 is the first cycle after it. Any wakeup from the stale pointer is set by the end of
+       X+1 on a free entry, and the allocation in X+2 writes both ready bits of e. In the design the count
+       for the decode is read in W2, so the lane that reads the row in X already finds 0 and wakes nothing,
+       while a row read in X-1 wakes e at the end of X. The design already had this form, and the test passes
+       on it.
+     - ``test=flush``, whose rounds move the lane's row read from three cycles before to two after X, with e
+       the first entry that D1b takes after the recovery and a walk of one or two cycles. The run reports the
+       rounds per offset, the aligned ones being those with the row read in X.

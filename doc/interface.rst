@@ -234,10 +234,14 @@ Flush
 entries, those waiting in the dispatch queue and those presented on the dispatch slots in cycle F. Slots of the
 same group that are not younger stay. Groups presented in F+1 and later are new and are kept.
 
-A uop on ``iss_*`` in F+1 or earlier may be younger than ``flush_rob``, because it was picked in F or earlier,
-before the flush was seen, and the execution units discard it. From F+2 on no removed uop appears on
-``iss_*``. A removed single-cycle uop picked in F or F+1 wakes no consumer. A flush may arrive in any cycle,
-also during the recovery from an earlier flush, and each flush removes what it names.
+A uop picked in F is loaded into its issue register before the flush is seen, so ``iss_*`` can show a
+removed uop in F+1. The execution units must compare the age of every uop that they receive in F+1 with
+``flush_rob`` of F and discard a younger one. A discarded uop is not executed, a discarded store is not
+performed, and neither writes a result nor sends a completion tag. A younger uop received in F or earlier is
+already in execution and is removed in the same way. A uop picked in F+1 is stopped before its issue register,
+so from F+2 on ``iss_valid`` is never set for a removed uop and the execution units need no compare. A removed
+uop picked in F or F+1, single-cycle or not, wakes no consumer. A flush may arrive in any cycle, also during
+the recovery from an earlier flush, and each flush removes what it names.
 
 Resets
 ======
