@@ -2272,8 +2272,9 @@ module essexite_iq_tb;
           uop_tag_cycle[script_uop[p]] != walk_end - 1 + offset) begin
         fail($sformatf("bench: walk ended in %0d, expected %0d, new uop presented in %0d, tag in %0d", seen_end,
                        walk_end, uop_cycle[script_uop[fresh]], uop_tag_cycle[script_uop[p]]));
-      end else if (uop_issue[script_uop[fresh]] < uop_tag_cycle[script_uop[q]] + 4) begin
-        fail($sformatf("%s in the walked entry issued in cycle %0d, before its producer's tag of cycle %0d allows",
+      end else if (uop_tag_cycle[script_uop[q]] < 0 ||
+                   uop_issue[script_uop[fresh]] < uop_tag_cycle[script_uop[q]] + 4) begin
+        fail($sformatf("%s in the walked entry issued in cycle %0d, its producer's tag came in cycle %0d",
                        describe(script_uop[fresh]), uop_issue[script_uop[fresh]], uop_tag_cycle[script_uop[q]]));
       end else begin
         hits[offset + 3]++;
