@@ -10,8 +10,8 @@ show_log = { tail -n 40 $(1); echo "see $(1)"; exit 1; }
 # $(call synth,SCRIPT,LOG): run a synthesis script
 synth = $(GATESYN) $(1) </dev/null >$(2) 2>&1 || $(call show_log,$(2))
 
-# $(call pnr,SCRIPT,LOG): run a Tcl script of OpenROAD commands in the router, pinned to $(THREADS) threads
-pnr = $(LAYPNR) -exit -no_splash -threads $(THREADS) $(1) </dev/null >$(2) 2>&1 || $(call show_log,$(2))
+# $(call pnr,SCRIPT,LOG): run a Tcl script of OpenROAD commands in the router, pinned to $(LAYOUT_THREADS) threads
+pnr = $(LAYPNR) -exit -no_splash -threads $(LAYOUT_THREADS) $(1) </dev/null >$(2) 2>&1 || $(call show_log,$(2))
 
 # $(call pnr_check,LOG): fail on an error, an unconstrained endpoint, or a constraint whose objects are not found
 # (instance, clock, library cell or pin, library, net, pin, port) or that names nothing
