@@ -7,6 +7,8 @@ MAKEFLAGS += --no-builtin-rules
 TOP := essexite_iq
 REV ?= base
 THREADS ?= 4
+# the router repeats a run exactly only at the same thread count, so the layout keeps its own
+LAYOUT_THREADS := 8
 PYTHON ?= python3
 PLATFORM_DIR ?= /opt/orfs/flow/platforms/asap7
 
@@ -20,7 +22,7 @@ SDC_FUNC := constraints/func.sdc
 SDC_SHIFT := constraints/shift.sdc
 SIGNOFF_CONFIG := signoff/$(TOP).toml
 
-export REV BUILD_DIR NETLIST SDC_FUNC SDC_SHIFT PLATFORM_DIR LIB_DIR THREADS TOP
+export REV BUILD_DIR NETLIST SDC_FUNC SDC_SHIFT PLATFORM_DIR LIB_DIR THREADS LAYOUT_THREADS TOP
 
 # sources, as design.json lists them
 design = $(shell $(PYTHON) -c 'import json; d = json.load(open("design.json")); print(" ".join($(1)))')
@@ -150,17 +152,24 @@ equiv-revisions-fails: $(BUILD)/base/final.v $(BUILD)/strip/final.v | $(SYNTH_LI
 		then echo "the revisions were proved equal with two chains of strip exchanged"; exit 1; fi
 	tail -n 4 $(REVISIONS_DIR)_swapped.log
 
-# sign-off of both revisions from one synthesis: base, then strip from base's scan-stitched netlist; the
-# command's two runs go one after the other, because each takes up to 36 GB at this size
+# sign-off of both revisions from one synthesis: base, then strip from base's scan-stitched netlist; the two
+# runs of the command go side by side, since each spends most of its time in a one-thread audit of the
+# constraints, and together they stayed under 40 GB
+SIGNOFF_JOBS ?= 3
 SIGNOFF_FLAGS ?=
+SIGNOFF_LOGS := $(BUILD)/signoff_logs
 .PHONY: signoff own-checks
 
 signoff:
 	$(MAKE) --no-print-directory REV=base layout
 	$(MAKE) --no-print-directory REV=strip layout
+	@mkdir -p $(SIGNOFF_LOGS)
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
-	signoff run signoff/$(TOP)_strip.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) >$(SIGNOFF_LOGS)/base.log 2>&1 & base=$$!; \
+	sleep 60; \
+	signoff run signoff/$(TOP)_strip.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) >$(SIGNOFF_LOGS)/strip.log 2>&1 & strip=$$!; \
+	wait $$base || status=1; wait $$strip || status=1; \
+	grep -hE '^(PASS|FAIL|OPEN|ERROR|N/A|SIGNOFF) ' $(SIGNOFF_LOGS)/base.log $(SIGNOFF_LOGS)/strip.log; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status
 
