@@ -310,5 +310,9 @@ ci-equiv: $(BUILD)/equiv/passed
 ci-early: $(GLOBAL_PLACED_DEF)
 	signoff run $(SIGNOFF_CONFIG) --early $(GLOBAL_PLACED_DEF) -j $(THREADS)
 
+# base, then strip against base's placed outline, pins and area
 ci-floorplan: $(GLOBAL_PLACED_DEF)
 	$(PYTHON) scripts/check_floorplan.py --def $(GLOBAL_PLACED_DEF)
+	$(MAKE) --no-print-directory REV=strip $(BUILD)/strip/scan_stitch.def
+	REV=strip BUILD_DIR=$(BUILD)/strip $(PYTHON) scripts/check_floorplan.py --def $(BUILD)/strip/scan_stitch.def \
+		--base-def $(GLOBAL_PLACED_DEF)
