@@ -148,8 +148,8 @@ def main():
                 (die[2], base_die[2]), (die[3] - count * pitch, base_die[3] - base_count * base_pitch)]
         good = count == expected and all(abs(here - there) < 1e-6 for here, there in same)
         report.check("core as base", good,
-                     f"{count} rows, {count * pitch:.3f} x {width:.3f} um from ({left:.3f}, {bottom:.3f}); base "
-                     f"{base_count} rows, {base_count * base_pitch:.3f} x {base_width:.3f} um from "
+                     f"{count} rows, {width:.3f} x {count * pitch:.3f} um from ({left:.3f}, {bottom:.3f}); base "
+                     f"{base_count} rows, {base_width:.3f} x {base_count * base_pitch:.3f} um from "
                      f"({base_left:.3f}, {base_bottom:.3f}), times {share:.4f} is {expected} rows")
 
     # utilization over the core, with taps and macros
