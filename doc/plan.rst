@@ -195,8 +195,7 @@ Pointer table
 The pointer table is sixteen ``ptr_ram`` wrappers, each around one ``fakeregfile_32x46``, a two-clock 1R1W
 macro of 32 rows of 46 bits. Both clocks of every macro are ``clk``. Bank b holds the registers whose low three
 bits are b, at row ``r[7:3]``. Each bank has copies A and B. Both are written together with the same address,
-data and mask, and they are read apart. The first lane of a bank in a cycle reads copy A and the second reads
-copy B.
+data and mask, and they are read apart, by the lanes as given under Wakeup lanes.
 
 =========  ========  ==========================================================
 Bits       Field     Content
@@ -245,6 +244,13 @@ candidates are taken in this order.
 While the pickers hold back single-cycle uops, the pending registers go ahead of the fresh tags. A candidate is
 granted if fewer than four lanes, and fewer than two lanes of its bank, are already granted. Each lane reads
 its row and counts toward its bank's two lanes, whatever the register's status.
+
+The valid candidates of a bank are counted in this order, and a dropped lane tag or preselected register keeps
+its place but reads nothing. In W1, copy A of bank b is read at the row of the first candidate of the bank
+exactly when that candidate is granted and not dropped, and copy B at the row of the second candidate under the
+same condition. The lane records which copy it read, and W2 decodes that copy's data. In any other cycle the
+copy's read enable is low, since W2 uses no data from it. A dropped first candidate therefore leaves copy A
+unread, and the lane behind it reads copy B.
 
 In W2 each lane decodes the slots below the fill count that it read in W1 into ``{index, side}``, with the slots
 of a cancelled append taken from the lane's copy of the write. CAM matches, registered at the end of W1, wake
@@ -524,7 +530,19 @@ only a setup bound, since no scan path runs that way, and ``scan_out[7]``, which
 ``reg_clk`` flop, is timed against ``reg_clk``.
 
 Clock gates are ``clock_gate`` wrappers around ``ICGx1_ASAP7_75t_R``. They serve each payload entry, the issue
-registers, the skid buffer positions and the counters. Their test enable is ``scan_en``.
+registers, the skid buffer positions and the counters. Their test enable is ``scan_en``. A gate is enabled only
+in a cycle in which its registers load a new value, as the table gives, and is closed in every other cycle.
+
+====================  ===========================================================================================
+Gate                  Enabled in a cycle in which
+====================  ===========================================================================================
+Payload entry         one of the four D1b write ports writes the entry
+Issue registers       the port has a grant in P, whether or not a flush kills the uop
+Skid position         the position takes the group on the pins as the first free position, or a pop moves the
+                      group of the position above into it
+Counter               a clearing write is made, the registered events of the previous cycle are not zero, or
+                      ``rst_n`` is low
+====================  ===========================================================================================
 
 The flow replaces every flop with a scan flop and stitches eight chains of equal length by location after the
 first global placement of ``base``. The ``reg_clk`` flops end chain 7 behind a lockup latch. ``strip`` takes the
@@ -670,7 +688,9 @@ Verification
 A cycle-level reference model and the self-checking top-level testbench ``essexite_iq_tb`` are written from this
 specification and the interface. The testbench checks each issued uop against the model. Each uop is issued
 once unless removed, never before its sources are ready, and as the oldest ready uop of its port, and the
-latency rules hold with their exceptions. Each run is chosen by a plusarg.
+latency rules hold with their exceptions. In every run, checks bound to the pointer macros and the clock gates
+report a copy read that no lane needs and a gate pulse in a cycle in which the gated registers keep their value.
+Each run is chosen by a plusarg.
 
 .. list-table::
    :header-rows: 1
@@ -690,7 +710,8 @@ latency rules hold with their exceptions. Each run is chosen by a plusarg.
        to rows that the walk truncates. Producers removed before they issue, with a tag in the flush cycle,
        and their registers used again after the recovery. A single-cycle producer whose consumers a flush
        removes, with the walk reaching its row from two cycles before to two cycles after the cycle of its
-       lane, and a later reader that must find the register ready.
+       lane, and a later reader that must find the register ready. Pairs of single-cycle uops of one bank,
+       picked together on both ALU ports in the cycle of a flush that removes them, in every bank.
    * - ``test=cam_full``
      - Full CAM and relink pauses.
    * - ``test=skid``
