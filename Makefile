@@ -96,7 +96,8 @@ $(BENCH_DIR)/passed: $(BENCH_DIR)/$(BENCH_TOP)
 	done < $(@D)/runs.txt; [ $$failed = 0 ]
 	touch $@
 
-# the bench must refuse a completion tag that names the register of a single-cycle uop
+# the bench must refuse a completion tag that names the register of a single-cycle uop, a pointer copy read
+# that no wakeup lane needs, and a clock gate pulse that loads a register with the value it holds
 .PHONY: bench-fails
 bench-fails: $(BENCH_DIR)/$(BENCH_TOP)
 	timeout 120 $< +test=workload +seed=1 +inject_single_tag=1 +period_ns=$(PERIOD_NS) </dev/null \
@@ -104,6 +105,16 @@ bench-fails: $(BENCH_DIR)/$(BENCH_TOP)
 	if ! grep -q 'BENCH FAIL' $(BENCH_DIR)/single_tag.log; then \
 		echo "bench passed with a completion tag for a single-cycle uop"; exit 1; fi
 	grep -m 2 'completion tag for register' $(BENCH_DIR)/single_tag.log
+	timeout 120 $< +test=workload +seed=1 +inject_pointer_read=1 +period_ns=$(PERIOD_NS) </dev/null \
+		>$(BENCH_DIR)/pointer_read.log 2>&1 || true
+	if ! grep -q 'BENCH FAIL' $(BENCH_DIR)/pointer_read.log; then \
+		echo "bench passed with a pointer copy read that no lane needs"; exit 1; fi
+	grep -m 2 'where no wakeup lane needs it' $(BENCH_DIR)/pointer_read.log
+	timeout 120 $< +test=workload +seed=1 +inject_gate_pulse=1 +period_ns=$(PERIOD_NS) </dev/null \
+		>$(BENCH_DIR)/gate_pulse.log 2>&1 || true
+	if ! grep -q 'BENCH FAIL' $(BENCH_DIR)/gate_pulse.log; then \
+		echo "bench passed with a clock gate pulse that loads nothing new"; exit 1; fi
+	grep -m 2 'where the register keeps its value' $(BENCH_DIR)/gate_pulse.log
 
 # synthesis
 synth: $(NETLIST)
