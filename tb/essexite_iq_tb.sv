@@ -1978,8 +1978,28 @@ module essexite_iq_tb;
     removed_producers();
     flush_walk_sweep();
     walk_ready_rounds();
+    flush_single_pairs();
     $display("FIGURE flushes %0d", stat_flushes);
     $display("FIGURE removed_uops %0d", stat_removed);
+  endtask
+
+  // two single-cycle uops of one bank, picked together on ALU ports 0 and 1 in the cycle of a flush that removes
+  // both. Their lane tags reach W1 dropped, the second one behind the first in its bank, and neither reads a copy.
+  task automatic flush_single_pairs();
+    int older;
+    int newer;
+    for (int bank = 0; bank < 8; bank++) begin
+      older = script_add(ALU, 1, ALLOCATE, bank, NONE, 0, NONE, 0, 1, 1);
+      newer = script_add(ALU, 1, ALLOCATE, bank, NONE, 0, NONE, 0, 1, 0);
+      wait_presented(newer, 100);
+      while (cycle < uop_cycle[script_uop[newer]] + 2) @(posedge clk);
+      flush_next(script_seq(older) - 1);
+      drain(200);
+      if (uop_issue[script_uop[older]] != uop_cycle[script_uop[older]] + 4 ||
+          uop_issue[script_uop[newer]] != uop_cycle[script_uop[newer]] + 4) begin
+        fail($sformatf("bench: the single-cycle pair of bank %0d was not picked in the flush cycle", bank));
+      end
+    end
   endtask
 
   // all 32 entries hold consumers whose source 0 links by pointer into one bank and source 1 into the next,
