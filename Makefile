@@ -76,45 +76,66 @@ $(BUILD)/lint/passed: $(STAMPS)/rtl.sha
 # bench on Verilator, as sign-off runs it
 BENCH_DIR := $(BUILD)/bench
 PERIOD_NS := $(call design,[str(d["clocks"][0]["period_ns"])])
+BENCH_CELLS := $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+
+# $(call run_bench,BINARY,FOLDER): every run of design.json, passing on a last line BENCH PASS alone
+define run_bench
+$(PYTHON) -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))' > $(2)/runs.txt
+failed=0; while read -r plusargs; do \
+	log=$(2)/$$(echo "$$plusargs" | tr -c 'a-z0-9=\n' '_').log; \
+	if timeout 120 $(1) $$plusargs +period_ns=$(PERIOD_NS) </dev/null >$$log 2>&1 \
+		&& [ "$$(grep -v '^- ' $$log | tail -n 1)" = "BENCH PASS" ] && ! grep -qE 'BENCH FAIL|%Error' $$log; \
+	then echo "pass $$plusargs"; else echo "FAIL $$plusargs ($$log)"; failed=1; fi; \
+done < $(2)/runs.txt; [ $$failed = 0 ]
+endef
+
+# $(call injected,BINARY,PLUSARG,LOG,MESSAGE,WHAT): a workload run with a fault injected must end in BENCH FAIL
+# with the check's message
+define injected
+timeout 120 $(1) +test=workload +seed=1 $(2) +period_ns=$(PERIOD_NS) </dev/null >$(3) 2>&1 || true
+if ! grep -q 'BENCH FAIL' $(3); then echo "bench passed with $(5)"; exit 1; fi
+grep -m 2 '$(4)' $(3)
+endef
 
 bench: $(BENCH_DIR)/passed
 
 $(BENCH_DIR)/$(BENCH_TOP): $(STAMPS)/bench.sha
 	@mkdir -p $(@D)
-	printf '%s\n' $(MACRO_MODELS) $(RTL) $(BENCH_FILES) \
-		$(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v > $(@D)/files.f
+	printf '%s\n' $(MACRO_MODELS) $(RTL) $(BENCH_FILES) $(BENCH_CELLS) > $(@D)/files.f
 	$(call verilate,$(BENCH_TOP),$(@D)/files.f,$(@D)/obj,$(@D)/build.log)
 	cp $(@D)/obj/$(BENCH_TOP) $@
 
 $(BENCH_DIR)/passed: $(BENCH_DIR)/$(BENCH_TOP)
-	$(PYTHON) -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))' > $(@D)/runs.txt
-	failed=0; while read -r plusargs; do \
-		log=$(@D)/$$(echo "$$plusargs" | tr -c 'a-z0-9=\n' '_').log; \
-		if timeout 120 $< $$plusargs +period_ns=$(PERIOD_NS) </dev/null >$$log 2>&1 \
-			&& [ "$$(grep -v '^- ' $$log | tail -n 1)" = "BENCH PASS" ] && ! grep -qE 'BENCH FAIL|%Error' $$log; \
-		then echo "pass $$plusargs"; else echo "FAIL $$plusargs ($$log)"; failed=1; fi; \
-	done < $(@D)/runs.txt; [ $$failed = 0 ]
+	$(call run_bench,$<,$(@D))
 	touch $@
 
-# the bench must refuse a completion tag that names the register of a single-cycle uop, a pointer copy read
-# that no wakeup lane needs, and a clock gate pulse that loads a register with the value it holds
+# the bench must refuse a completion tag that names the register of a single-cycle uop
 .PHONY: bench-fails
 bench-fails: $(BENCH_DIR)/$(BENCH_TOP)
-	timeout 120 $< +test=workload +seed=1 +inject_single_tag=1 +period_ns=$(PERIOD_NS) </dev/null \
-		>$(BENCH_DIR)/single_tag.log 2>&1 || true
-	if ! grep -q 'BENCH FAIL' $(BENCH_DIR)/single_tag.log; then \
-		echo "bench passed with a completion tag for a single-cycle uop"; exit 1; fi
-	grep -m 2 'completion tag for register' $(BENCH_DIR)/single_tag.log
-	timeout 120 $< +test=workload +seed=1 +inject_pointer_read=1 +period_ns=$(PERIOD_NS) </dev/null \
-		>$(BENCH_DIR)/pointer_read.log 2>&1 || true
-	if ! grep -q 'BENCH FAIL' $(BENCH_DIR)/pointer_read.log; then \
-		echo "bench passed with a pointer copy read that no lane needs"; exit 1; fi
-	grep -m 2 'where no wakeup lane needs it' $(BENCH_DIR)/pointer_read.log
-	timeout 120 $< +test=workload +seed=1 +inject_gate_pulse=1 +period_ns=$(PERIOD_NS) </dev/null \
-		>$(BENCH_DIR)/gate_pulse.log 2>&1 || true
-	if ! grep -q 'BENCH FAIL' $(BENCH_DIR)/gate_pulse.log; then \
-		echo "bench passed with a clock gate pulse that loads nothing new"; exit 1; fi
-	grep -m 2 'where the register keeps its value' $(BENCH_DIR)/gate_pulse.log
+	$(call injected,$<,+inject_single_tag=1,$(BENCH_DIR)/single_tag.log,completion tag for register,a completion tag for a single-cycle uop)
+
+# The same runs with checks bound to the pointer macros and the clock gates. Sign-off's bench may see the ports
+# alone, so these checks stay out of tb/ and out of its mutant count.
+POWER_DIR := $(BUILD)/power
+POWER_CHECKS := tests/power/essexite_iq_power.sv
+
+.PHONY: power-checks power-checks-fails
+power-checks: $(POWER_DIR)/passed
+
+$(POWER_DIR)/$(BENCH_TOP): $(STAMPS)/bench.sha $(POWER_CHECKS)
+	@mkdir -p $(@D)
+	printf '%s\n' $(MACRO_MODELS) $(RTL) $(BENCH_FILES) $(POWER_CHECKS) $(BENCH_CELLS) > $(@D)/files.f
+	$(call verilate,$(BENCH_TOP),$(@D)/files.f,$(@D)/obj,$(@D)/build.log)
+	cp $(@D)/obj/$(BENCH_TOP) $@
+
+$(POWER_DIR)/passed: $(POWER_DIR)/$(BENCH_TOP)
+	$(call run_bench,$<,$(@D))
+	touch $@
+
+# one spurious read enable of a pointer copy and one spurious enable of the stall counter's gate
+power-checks-fails: $(POWER_DIR)/$(BENCH_TOP)
+	$(call injected,$<,+inject_pointer_read=1,$(POWER_DIR)/pointer_read.log,where no wakeup lane needs it,a pointer copy read that no lane needs)
+	$(call injected,$<,+inject_gate_pulse=1,$(POWER_DIR)/gate_pulse.log,where the register keeps its value,a clock gate pulse that loads nothing new)
 
 # synthesis
 synth: $(NETLIST)

@@ -54,7 +54,7 @@ package essexite_iq_power_pkg;
 endpackage
 
 // the pointer copies and gates are watched at the cells, whose instance names survive synthesis, so the checks
-// also run on the flattened netlists in which the wrappers are gone
+// can also be bound into a flattened netlist, where the wrappers are gone
 module pointer_read_watch (
   input logic rclk,
   input logic ren_in,
