@@ -174,7 +174,7 @@ of the paper's scheme is derived from them. A ready register is ready, and other
 none, 1 means one and 2 to 5 mean many. Reset sets every register ready with a fill count of 0.
 
 The scoreboard has eight read ports for D1a, which read the current state combinationally, and four fill read
-ports for the wakeup lanes in W1. It is updated by the allocations of D1b (four destinations), the fill writes
+ports for the wakeup lanes in W2. It is updated by the allocations of D1b (four destinations), the fill writes
 of D1b (one a bank), the ready writes of the wakeup lanes (four) and the truncation walk (one a bank). For one
 register in one cycle the updates take this priority.
 
@@ -232,7 +232,8 @@ Wakeup lanes
 ------------
 
 Four wakeup lanes are granted each cycle in W1. A lane names a register, and in W1 it sets the register ready in
-the scoreboard, reads the register's row and fill count, and compares its register against the CAM. The
+the scoreboard, reads the register's row, and compares its register against the CAM. The fill count is read in
+W2, in the cycle that decodes the row, so a walk that lowers it in W1 already limits the decode. The
 candidates are taken in this order.
 
 #. The lane tags of single-cycle grants on ALU ports 0 and 1, registered in P. A lane tag whose uop a flush
@@ -252,7 +253,7 @@ same condition. The lane records which copy it read, and W2 decodes that copy's 
 copy's read enable is low, since W2 uses no data from it. A dropped first candidate therefore leaves copy A
 unread, and the lane behind it reads copy B.
 
-In W2 each lane decodes the slots below the fill count that it read in W1 into ``{index, side}``, with the slots
+In W2 each lane reads the register's fill count and decodes the slots below it into ``{index, side}``, with the slots
 of a cancelled append taken from the lane's copy of the write. CAM matches, registered at the end of W1, wake
 their consumers too. The result is a wake vector of ENTRIES bits for each side, and the entries set their ready
 bits at the end of W2.
