@@ -699,7 +699,9 @@ latency rules hold with their exceptions. Each run is chosen by a plusarg.
      - Full rows and rows reused after their first consumers.
    * - ``test=pending_bank``
      - All four completion inputs aimed at one bank while both ALU ports issue single-cycle uops into it,
-       with the 200-cycle bound asserted.
+       with the 200-cycle bound asserted. Bursts of lane demand that leave completions pending in four or more
+       banks at once, followed by four preselected registers beside a lone load tag, or by idle lanes in which
+       every preselected register must get its lane in the next cycle.
    * - ``test=dead_load``
      - A load whose value has no consumer, its tag starved and its register allocated again. A removed
        producer's tag that stays pending while its register is allocated again, with consumers in the same

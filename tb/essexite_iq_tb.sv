@@ -2428,6 +2428,87 @@ module essexite_iq_tb;
     if (earlier_max > stat_tag_wait_max) stat_tag_wait_max = earlier_max;
   endtask
 
+  // a burst that leaves completions pending in several banks at once. Both ALU ports issue single-cycle uops into
+  // bank 7 while four tags a cycle arrive, so that the FP and load tags find no lane and the preselection finds
+  // none either. Every pending register has a reader. With quiet set, two more full cycles follow and then idle
+  // lanes, in which two pending registers a bank in four banks must all be performed within two cycles. Otherwise
+  // a lone load tag a cycle into bank 6 meets four preselected registers, and the last of them must wait.
+  task automatic lane_burst(int burst, int banks, int quiet);
+    int alu [$];
+    int fp [$];
+    int ld [$];
+    int readers [$];
+    int queued [2][$];
+    int extra;
+    int start;
+    int idle;
+    int i;
+    int id;
+    extra = quiet ? 2 : 0;
+    for (int k = 0; k < 2 * (burst + extra) + 4; k++) begin
+      alu.push_back(script_add(ALU, 0, ALLOCATE, 5 + k % 2, NONE, 0, NONE, 0, 500, k % 4 == 0));
+    end
+    for (int k = 0; k < burst; k++) begin
+      fp.push_back(script_add(FP, 0, ALLOCATE, 2 * k % banks, NONE, 0, NONE, 0, 500, k % 4 == 0));
+    end
+    for (int k = 0; k < (quiet ? burst : burst + 6); k++) begin
+      ld.push_back(script_add(LS, 0, ALLOCATE, k < burst ? (2 * k + 1) % banks : 6, NONE, 0, NONE, 0, 500, k % 4 == 0));
+    end
+    for (int k = 0; k < 2 * burst; k++) begin
+      readers.push_back(script_add(k % 4 < 2 ? ALU : (k % 4 == 2 ? LS : FP), 0, NONE, 0, SCRIPTED,
+                                   k % 2 ? ld[k / 2] : fp[k / 2], NONE, 0, 1, k % 4 == 0));
+    end
+    wait_presented(readers[readers.size() - 1], 400);
+    foreach (alu[k]) wait_issued(alu[k], 400);
+    foreach (fp[k]) wait_issued(fp[k], 400);
+    foreach (ld[k]) wait_issued(ld[k], 400);
+
+    // one tag an input a cycle from start on, the spare ALU tags before it
+    start = cycle + 8;
+    for (int port = 0; port < 2; port++) begin
+      foreach (tag_queue_uop[port][k]) begin
+        foreach (alu[a]) if (script_uop[alu[a]] == tag_queue_uop[port][k]) queued[port].push_back(tag_queue_uop[port][k]);
+      end
+      foreach (queued[port][k]) retime_tag(queued[port][k], k < burst + extra ? start + k : start - 4);
+    end
+    foreach (fp[k]) retime_tag(script_uop[fp[k]], start + k);
+    foreach (ld[k]) retime_tag(script_uop[ld[k]], start + k);
+    for (int j = 0; j < burst + extra; j++) begin
+      i = script_add(ALU, 1, ALLOCATE, 7, NONE, 0, NONE, 0, 1, 1);
+      script_at[i] = start - 3 + j;
+      void'(script_add(ALU, 1, ALLOCATE, 7, NONE, 0, NONE, 0, 1, 0));
+    end
+
+    // the first W1 cycle without singles, from which the preselection takes four registers a cycle
+    idle = start + burst + extra + 1;
+    while (cycle < idle) @(posedge clk);
+    if (quiet) begin
+      for (int k = 0; k < burst; k++) begin
+        uop_sure[script_uop[fp[k]]] = idle + 4;
+        uop_sure[script_uop[ld[k]]] = idle + 4;
+      end
+    end
+    foreach (readers[k]) wait_issued(readers[k], PENDING_BOUND + 10);
+    foreach (readers[k]) begin
+      id = script_uop[readers[k]];
+      i = uop_producer[id][0];
+      if (uop_state[id] == PENDING || uop_issue[id] > uop_tag_cycle[i] + PENDING_BOUND + 3) begin
+        fail($sformatf("%s, reader of a tag that went pending in a lane burst in cycle %0d, issued in cycle %0d",
+                       describe(id), uop_tag_cycle[i], uop_issue[id]));
+      end
+    end
+    drain(400);
+  endtask
+
+  task automatic lane_burst_rounds();
+    profile_default();
+    for (int round = 0; round < 3; round++) begin
+      lane_burst(4, 4, 1);
+      lane_burst(5, 6, 0);
+    end
+    $display("FIGURE lane_burst_rounds 6");
+  endtask
+
   // bursts of four completions a cycle into one bank while both ALU ports flood it with single-cycle lanes
   task automatic test_pending_bank();
     int first;
@@ -2462,6 +2543,7 @@ module essexite_iq_tb;
     special_generator = 0;
     script_fill = 0;
     storm_rounds();
+    lane_burst_rounds();
     $display("FIGURE pending_wait_max %0d", stat_tag_wait_max);
     $display("FIGURE cycles_with_four_tags_in_one_bank %0d", stat_four_tags);
     if (stat_tag_wait_max > PENDING_BOUND) begin
