@@ -117,7 +117,7 @@ bench-fails: $(BENCH_DIR)/$(BENCH_TOP)
 	$(call injected,$<,+inject_single_tag=1,$(BENCH_DIR)/single_tag.log,completion tag for register,a completion tag for a single-cycle uop)
 
 # The same runs with checks bound to the pointer macros and the clock gates. Sign-off's bench may see the ports
-# alone, so these checks stay out of tb/ and out of its mutant count.
+# alone, so these checks stay out of tb/, and sign-off runs them as a second bench for coverage and mutants.
 POWER_DIR := $(BUILD)/power
 POWER_CHECKS := tests/power/essexite_iq_power.sv
 
@@ -198,7 +198,7 @@ signoff:
 	@mkdir -p $(SIGNOFF_LOGS)
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) >$(SIGNOFF_LOGS)/base.log 2>&1 & base=$$!; \
-	sleep 60; \
+	sleep 300; \
 	signoff run signoff/$(TOP)_strip.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) >$(SIGNOFF_LOGS)/strip.log 2>&1 & strip=$$!; \
 	wait $$base || status=1; wait $$strip || status=1; \
 	grep -hE '^(PASS|FAIL|OPEN|ERROR|N/A|SIGNOFF) ' $(SIGNOFF_LOGS)/base.log $(SIGNOFF_LOGS)/strip.log; \
@@ -208,10 +208,22 @@ signoff:
 # the checks of our own that the command does not make, on both revisions
 own-checks:
 	status=0; \
+	$(MAKE) --no-print-directory -k power-checks || status=1; \
 	$(MAKE) --no-print-directory -k REV=base check-floorplan scan-sim reset-sim slvt clock-skew || status=1; \
 	$(MAKE) --no-print-directory -k REV=strip check-floorplan scan-sim slvt clock-skew \
 		equiv EQUIV_NETLIST=$(BUILD)/strip/final.v EQUIV_DIR=$(BUILD)/equiv_strip || status=1; \
 	$(MAKE) --no-print-directory equiv-revisions || status=1; \
+	$(MAKE) --no-print-directory own-checks-fails || status=1; \
+	exit $$status
+
+# each check of our own, seen to fail on its bad input
+.PHONY: own-checks-fails
+own-checks-fails:
+	status=0; \
+	$(MAKE) --no-print-directory -k bench-fails power-checks-fails slvt-fails reset-sim-fails || status=1; \
+	$(MAKE) --no-print-directory -k REV=base check-floorplan-fails scan-sim-fails || status=1; \
+	$(MAKE) --no-print-directory -k REV=strip check-floorplan-strip-fails scan-sim-fails || status=1; \
+	$(MAKE) --no-print-directory equiv-revisions-fails || status=1; \
 	exit $$status
 
 # netlist checks of our own, on the routed netlist

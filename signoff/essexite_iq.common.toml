@@ -11,6 +11,25 @@ sdc = ["constraints/func.sdc"]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 
+# the pointer-read and clock-gate checks bind to the macro and clock gate cells, which the bench may not reach,
+# so they run as a second bench of the same runs; the command counts it for coverage and mutants, but not at a
+# release
+[[extra_bench]]
+top = "essexite_iq_tb"
+files = ["tb/*.sv", "tests/power/essexite_iq_power.sv"]
+plusargs = ["+test=workload +seed=1",
+  "+test=latency",
+  "+test=flush +seed=2",
+  "+test=cam_full",
+  "+test=skid",
+  "+test=rows",
+  "+test=pending_bank",
+  "+test=dead_load",
+  "+test=reset_core",
+  "+test=reset_reg",
+  "+test=modes +seed=3",
+  "+test=regport"]
+
 # pointer table
 [[macro]]
 name = "fakeregfile_32x46"
