@@ -184,9 +184,9 @@ equiv-revisions-fails: $(BUILD)/base/final.v $(BUILD)/strip/final.v | $(SYNTH_LI
 		then echo "the revisions were proved equal with two chains of strip exchanged"; exit 1; fi
 	tail -n 4 $(REVISIONS_DIR)_swapped.log
 
-# sign-off of both revisions from one synthesis: base, then strip from base's scan-stitched netlist; the two
-# runs of the command go side by side, since each spends most of its time in a one-thread audit of the
-# constraints, and together they stayed under 40 GB
+# sign-off of both revisions from one synthesis: base, then strip from base's scan-stitched netlist. The two
+# runs of the command go side by side, the second five minutes later, since each spends most of its time in a
+# one-thread audit of the constraints; a run alone peaked near 20 GB
 SIGNOFF_JOBS ?= 3
 SIGNOFF_FLAGS ?=
 SIGNOFF_LOGS := $(BUILD)/signoff_logs
