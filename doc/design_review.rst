@@ -113,7 +113,9 @@ named by their plusarg, and the other entries are records kept in runs/.
        longer share one netlist.
      - minor
      - ``strip`` takes the scan-inserted netlist of ``base`` unchanged and is proved equivalent to it.
-     - The equivalence run between the revisions' netlists.
+     - ``make equiv-revisions``, which proves the final netlists of the two revisions equal register by
+       register with the scan chains live, the sign-off command's frozen check of strip against the
+       scan-stitched netlist of base, and the equivalence of strip's final netlist with the RTL.
    * - R13
      - Flops behind clock gates that open only on a write keep a random power-up value through a synchronous
        reset, so valid bits issue garbage.
