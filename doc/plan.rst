@@ -739,7 +739,8 @@ latency rules hold with their exceptions. Each run is chosen by a plusarg.
 
 The testbench sees the ports alone, as sign-off requires, so the pointer reads and the gate enables of sections
 Wakeup lanes and Clocking, scan and clock gating are checked in a second build of it. That build binds checks to
-the pointer macros and the clock gates and repeats every run. They report a copy read that no lane of the cycle
+the pointer macros and the clock gates and repeats every run. Sign-off runs it as a second bench, which counts
+for coverage and mutants. They report a copy read that no lane of the cycle
 needs, a copy that a lane needs and does not read, and a gate pulse in a cycle in which the gated registers keep
 their value. The lane choice is rebuilt from the pins. Where hold-back or a lane tag killed in P leaves its order
 open, any candidate of a bank may read, and a missing read is not reported. The pins show every load of an issue
