@@ -330,6 +330,7 @@ ci:
 
 ci-signoff:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage -j $(THREADS)
+	signoff run signoff/$(TOP)_strip.toml --only lock --out $(CI_DIR)/lock_strip -j $(THREADS)
 
 # mutants need only the sources, so they run ahead of the layout and keep a report of their own
 ci-mutants:
