@@ -5,3 +5,5 @@ r03,first-full-pass,1ea888e,final,0.043,0.0,-0.0024,0,0,12047.4
 r04,signoff-base,1ea888e,signoff,0.0556,0.0,-0.0053,0,,12047.4
 r05,second-pass,a534b9a,signoff,0.0385,0.0,0.0155,0,0,12126.7
 r06,strip-layout,a534b9a,final,0.0205,0.0,0.0169,0,0,12148.6
+r07,signoff-base,ad5901f,signoff,0.0385,0.0,0.0155,0,0,12126.7
+r07,signoff-strip,ad5901f,signoff,0.0299,0.0,0.0165,0,0,12148.6
