@@ -2336,6 +2336,54 @@ module essexite_iq_tb;
     saturate_conflict();
     cam_late_free();
     mode_write(32'h1);
+    stale_append_rounds();
+  endtask
+
+  // the first cycle of a relink pause classifies the records with the read made for the group behind, whose
+  // source waits on another load, so its appends are computed from a wrong fill count and must not be written.
+  // The load of the records' register sends its tag around that cycle, and the readers in its full row must
+  // wake from the row and not from those appends.
+  task automatic stale_append(input int offset, output int aligned);
+    int load;
+    int other;
+    int first;
+    int paused;
+    int behind;
+    int start;
+    aligned = 0;
+    load = script_add(LS, 0, ALLOCATE, 2, NONE, 0, NONE, 0, 400, 1);
+    other = script_add(LS, 0, ALLOCATE, 5, NONE, 0, NONE, 0, 120, 0);
+    first = script_count;
+    for (int i = 0; i < 13; i++) begin
+      void'(script_add(i % 3 == 0 ? ALU : (i % 3 == 1 ? LS : FP), 0, NONE, 0, SCRIPTED, load, NONE, 0, 1, i % 4 == 0));
+    end
+    wait_presented(first + 12, 200);
+    wait_issued(load, 100);
+    wait_cycles(4);
+    start = cycle + 4;
+    paused = script_add(FP, 0, NONE, 0, SCRIPTED, load, NONE, 0, 1, 1);
+    script_at[paused] = start;
+    behind = script_add(LS, 0, NONE, 0, SCRIPTED, other, NONE, 0, 1, 1);
+    script_at[behind] = start + 1;
+    retime_tag(script_uop[load], start + offset);
+    wait_presented(behind, 100);
+    aligned = uop_cycle[script_uop[paused]] == start && uop_cycle[script_uop[behind]] == start + 1;
+    wait_tag(load, 100);
+    wait_cycles(12);
+    expect_issued_by(first, paused, uop_tag_cycle[script_uop[load]] + 20, "readers of a load at a relink pause");
+    drain(400);
+  endtask
+
+  task automatic stale_append_rounds();
+    int aligned;
+    int rounds;
+    rounds = 0;
+    for (int offset = 0; offset < 8; offset++) begin
+      stale_append(offset, aligned);
+      rounds += aligned;
+    end
+    $display("FIGURE stale_append_rounds %0d", rounds);
+    if (rounds < 8) fail($sformatf("bench: only %0d of 8 relink pauses started in their cycle", rounds));
   endtask
 
   // with pointer wakeup disabled, single-cycle producers whose consumers are classified one, two and three
