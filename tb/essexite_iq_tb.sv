@@ -2746,6 +2746,117 @@ module essexite_iq_tb;
     $display("FIGURE lane_burst_rounds 6");
   endtask
 
+  // a load tag of bank 3 that loses its lane to single-cycle lanes of its bank, then FP and load tags that go
+  // pending eight a bank in banks 4 to 7, whose registers stay out of use. Storm producers then send one tag a
+  // cycle into each of banks 4 to 7. Their lanes leave the preselection little until hold-back, which the load
+  // keeps up from then on, and every storm tag goes pending, so banks 4 to 7 offer a register in every cycle.
+  // Only the turning bank order lets the preselection reach bank 3 within the bound, since the signed order of
+  // a pointer at 0 starts at bank 4. The load's tag comes first so that no register of the burst turns old
+  // ahead of it, because hold-back would end once those had their lanes.
+  // The load's reader comes 20 cycles before the bound, because an older waiting uop would stop dispatch,
+  // and with it the storm, 112 uops later. The storm's registers are kept from reuse for 12 cycles after
+  // their tags, since an allocation clears a pending bit and would leave a bank with nothing to offer.
+  task automatic far_bank_wait();
+    int alu [$];
+    int fp [$];
+    int ld [$];
+    int queued [2][$];
+    int burst;
+    int victim;
+    int reader;
+    int start;
+    int tag;
+    int id;
+    int held [$];
+    int held_at [$];
+    int r;
+    burst = 16;
+    profile_default();
+    gen_full = 1;
+    gen_reuse = 0;
+    for (int k = 0; k < 2 * burst + 6; k++) begin
+      alu.push_back(script_add(ALU, 0, ALLOCATE, k % 3, NONE, 0, NONE, 0, 500, k % 4 == 0));
+    end
+    for (int k = 0; k < burst; k++) begin
+      fp.push_back(script_add(FP, 0, ALLOCATE, 4 + k % 4, NONE, 0, NONE, 0, 500, k % 4 == 0));
+      ld.push_back(script_add(LS, 0, ALLOCATE, 4 + (k + 2) % 4, NONE, 0, NONE, 0, 500, 0));
+    end
+    victim = script_add(LS, 0, ALLOCATE, 3, NONE, 0, NONE, 0, 500, 1);
+    wait_presented(victim, 400);
+    foreach (alu[k]) wait_issued(alu[k], 400);
+    foreach (fp[k]) wait_issued(fp[k], 400);
+    foreach (ld[k]) wait_issued(ld[k], 400);
+    wait_issued(victim, 400);
+    phys_reserved[script_register(victim)] = 1;
+    foreach (fp[k]) phys_reserved[script_register(fp[k])] = 1;
+    foreach (ld[k]) phys_reserved[script_register(ld[k])] = 1;
+
+    // ALU tags beside the burst, so that the FP and load tags find no lane
+    start = cycle + 8;
+    for (int port = 0; port < 2; port++) begin
+      foreach (tag_queue_uop[port][k]) begin
+        foreach (alu[a]) if (script_uop[alu[a]] == tag_queue_uop[port][k]) queued[port].push_back(tag_queue_uop[port][k]);
+      end
+      foreach (queued[port][k]) retime_tag(queued[port][k], start + k);
+    end
+    foreach (fp[k]) retime_tag(script_uop[fp[k]], start + k);
+    foreach (ld[k]) retime_tag(script_uop[ld[k]], start + 1 + k);
+    retime_tag(script_uop[victim], start);
+    for (int j = 0; j < burst + 3; j++) begin
+      id = script_add(ALU, 1, ALLOCATE, 3, NONE, 0, NONE, 0, 1, 1);
+      script_at[id] = start - 3 + j;
+      void'(script_add(ALU, 1, ALLOCATE, 3, NONE, 0, NONE, 0, 1, 0));
+    end
+
+    // storm producers right behind the burst, the phase long enough that the hammered bank stays 3 and the four
+    // slots write banks 4 to 7
+    while (cycle < start + burst - 6) @(posedge clk);
+    special_generator = STORM;
+    storm_banks = 8;
+    storm_spread = 0;
+    storm_probe = 0;
+    storm_bank_zero_every = FOREVER;
+    storm_phase = cycle / 3;
+    script_fill = 1;
+    generate_on = 1;
+    wait_tag(victim, 100);
+    tag = uop_tag_cycle[script_uop[victim]];
+    reader = script_add(FP, 0, NONE, 0, SCRIPTED, victim, NONE, 0, 1, 1);
+    script_at[reader] = tag + PENDING_BOUND - 20;
+    while ((script_uop[reader] < 0 || uop_state[script_uop[reader]] == PENDING) && cycle < tag + PENDING_BOUND + 100) begin
+      @(posedge clk);
+      for (int i = 0; i < 4; i++) begin
+        id = tags_driven[cycle & 7][i];
+        if (id < 0) continue;
+        r = uop_dst[id];
+        if ((r & 7) >= 4 && !phys_reserved[r]) begin
+          phys_reserved[r] = 1;
+          held.push_back(r);
+          held_at.push_back(cycle);
+        end
+      end
+      while (held.size() > 0 && held_at[0] <= cycle - 12) begin
+        phys_reserved[held.pop_front()] = 0;
+        void'(held_at.pop_front());
+      end
+    end
+    foreach (held[k]) phys_reserved[held[k]] = 0;
+    id = script_uop[reader];
+    if (id < 0 || uop_state[id] == PENDING || uop_issue[id] > tag + PENDING_BOUND + 3) begin
+      fail($sformatf("the tag of register %0d of bank 3 arrived in cycle %0d, its reader issued in cycle %0d",
+                     uop_dst[script_uop[victim]], tag, uop_issue[id]));
+    end
+    if (cycle / storm_phase != 3) fail("bench: the storm left banks 4 to 7");
+    $display("far bank tag %0d, reader issued %0d", tag, uop_issue[id]);
+    generate_on = 0;
+    drain(1000);
+    special_generator = 0;
+    script_fill = 0;
+    foreach (fp[k]) phys_reserved[script_register(fp[k])] = 0;
+    foreach (ld[k]) phys_reserved[script_register(ld[k])] = 0;
+    phys_reserved[script_register(victim)] = 0;
+  endtask
+
   // bursts of four completions a cycle into one bank while both ALU ports flood it with single-cycle lanes
   task automatic test_pending_bank();
     int first;
@@ -2781,6 +2892,7 @@ module essexite_iq_tb;
     script_fill = 0;
     storm_rounds();
     lane_burst_rounds();
+    far_bank_wait();
     $display("FIGURE pending_wait_max %0d", stat_tag_wait_max);
     $display("FIGURE cycles_with_four_tags_in_one_bank %0d", stat_four_tags);
     if (stat_tag_wait_max > PENDING_BOUND) begin
