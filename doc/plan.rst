@@ -712,7 +712,9 @@ latency rules hold with their exceptions. Each run is chosen by a plusarg.
        lane, and a later reader that must find the register ready. Pairs of single-cycle uops of one bank,
        picked together on both ALU ports in the cycle of a flush that removes them, in every bank.
    * - ``test=cam_full``
-     - Full CAM and relink pauses.
+     - Full CAM and relink pauses. A relink pause whose first cycle classifies a record with the next
+       group's scoreboard read, after which every reader of the record's register must issue within 20 cycles
+       of its tag.
    * - ``test=skid``
      - Dispatch pauses at the full credit rate, with no uop lost.
    * - ``test=rows``
@@ -721,7 +723,9 @@ latency rules hold with their exceptions. Each run is chosen by a plusarg.
      - All four completion inputs aimed at one bank while both ALU ports issue single-cycle uops into it,
        with the 200-cycle bound asserted. Bursts of lane demand that leave completions pending in four or more
        banks at once, followed by four preselected registers beside a lone load tag, or by idle lanes in which
-       every preselected register must get its lane in the next cycle.
+       every preselected register must get its lane in the next cycle. A completion of bank 3 left pending
+       behind a storm into banks 4 to 7, which the preselection's turning bank pointer must still reach within
+       the bound.
    * - ``test=dead_load``
      - A load whose value has no consumer, its tag starved and its register allocated again. A removed
        producer's tag that stays pending while its register is allocated again, with consumers in the same
