@@ -185,6 +185,7 @@ module essexite_iq_power_check (
   // a pending register is old after two ticks of 32 cycles, and hold-back can put it ahead of fresh tags
   localparam int OLD_AFTER = 30;
   localparam int PENDING_LIMIT = 230;
+  bit hold_before = 0;
 
   // a clearing write reaches the core within a few clk cycles of a reg_clk edge
   localparam int CLEAR_WINDOW = 32;
@@ -299,11 +300,13 @@ module essexite_iq_power_check (
     if (flush2) begin
       for (int p = 0; p < 2; p++) phantoms += !iss_valid[p];
     end
+    // hold_single is registered, so the order stays open for a cycle after the last old register is served
     hold = 0;
     foreach (pending_since[r]) begin
       if (pending_since[r] >= 0 && t - pending_since[r] >= OLD_AFTER) hold = 1;
     end
-    exact = phantoms == 0 && !hold;
+    exact = phantoms == 0 && !hold && !hold_before;
+    hold_before = hold;
 
     // lane choice among the lane tags and fresh tags, which go ahead of every preselected register
     for (int b = 0; b < 8; b++) begin
