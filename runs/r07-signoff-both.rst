@@ -82,7 +82,8 @@ append register loaded while D1b takes nothing) survive, as do 18 and 30 over al
 ======================  ===================  ===================
 Figure                  Before (r05, r06)    After (r07)
 ======================  ===================  ===================
-Control mutants         12 of 20             18 of 20
+Control mutants         12 of 20             18 of 20, and 19 of
+                                             20 on the rerun below
 All mutants             27 of 30             28 of 30
 strip verdict           no configuration     SIGNOFF PASS
 Clock audit             past its 60-minute   38 minutes a mode,
@@ -118,5 +119,38 @@ counter gate pulse (bench), a netlist with 40 % SLVT cells, a credit counter wit
 pins in the pin order (base), a south and a north pin moved by one track (strip), two exchanged scan chains in
 each revision, and the revisions' proof with two chains of strip exchanged.
 
-Not run in this record: a ``--release`` run, and DRC on the windows that the command does not sample.
+Function checks after the whole run
+-----------------------------------
+
+After the whole run, two directed rounds were added for the control survivors: a relink pause whose first
+cycle classifies a record with the next group's scoreboard read (``test=cam_full``, aimed at mutant 99), and a
+completion of bank 3 left pending behind a storm into banks 4 to 7 (``test=pending_bank``, aimed at mutant 98).
+With them, the pointer-read check of the second bench reported four copy reads in cycle 2690 of
+``test=pending_bank`` that no lane needed. The trace showed the design serving four preselected registers ahead
+of four fresh tags in the cycle after the last old pending register had been served. ``hold_single`` is
+registered, so hold-back still held in that cycle, while the check had already returned to the fixed order. The
+check now keeps the order open for that one cycle (commit d3f5bdc), and its failing cases still fail.
+
+The function checks were then run again on both configurations with the same layouts (``--only
+function,design --record``, at commit d3f5bdc), and all passed:
+
+=============  ===================  ===================  ===========================================================
+Check          base                 strip                Figure or line
+=============  ===================  ===================  ===========================================================
+design         PASS (14 of 14)      PASS (14 of 14)
+bench          PASS (16 of 16)      PASS (16 of 16)      3.923 issues a cycle; the longest pending wait is now
+                                                         181 cycles (the far-bank round), against 200
+coverage       PASS (3 of 3)        PASS (3 of 3)        100 % of lines and branches
+gatesim        PASS (24 of 24)      PASS (24 of 24)
+mutants        PASS (2 of 2)        PASS (2 of 2)        28 of 30, and 19 of 20 in control logic; by the bench
+                                                         alone 27 of 30 and 15 of 20
+=============  ===================  ===================  ===========================================================
+
+Mutant 98 is now caught. Mutant 99 still survives: its round fails on a hand-built copy of the RTL with the
+same change, but passes on the command's mutant, and the difference was not found. Mutants 18 and 30 survive in
+the count over all modules. The report lines are in ``runs/r07/function_rerun_base.log`` and
+``runs/r07/function_rerun_strip.log``, and ``runs/signoff.csv`` holds the renewed bench figures.
+
+Not run in this record: a ``--release`` run, a whole run after commit ad5901f, and DRC on the windows that the
+command does not sample.
 

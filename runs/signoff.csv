@@ -21,7 +21,7 @@ essexite_iq,bench_issue_delay_2,2906
 essexite_iq,bench_issue_delay_3_or_more,6120
 essexite_iq,bench_issue_per_cycle,3.923
 essexite_iq,bench_lane_burst_rounds,6
-essexite_iq,bench_pending_wait_max,60
+essexite_iq,bench_pending_wait_max,181
 essexite_iq,bench_port0_issue_per_cycle,0.981
 essexite_iq,bench_port1_issue_per_cycle,0.981
 essexite_iq,bench_port2_issue_per_cycle,0.981
@@ -33,6 +33,7 @@ essexite_iq,bench_register_access_cycles_max,89
 essexite_iq,bench_relink_pauses_with_holdback,8
 essexite_iq,bench_removed_uops,1616
 essexite_iq,bench_same_register_merges,4471
+essexite_iq,bench_stale_append_rounds,8
 essexite_iq,bench_steady_end_ns,3480.5
 essexite_iq,bench_steady_start_ns,280.5
 essexite_iq,bench_storm_wait_max,40
@@ -80,7 +81,7 @@ essexite_iq_strip,bench_issue_delay_2,2906
 essexite_iq_strip,bench_issue_delay_3_or_more,6120
 essexite_iq_strip,bench_issue_per_cycle,3.923
 essexite_iq_strip,bench_lane_burst_rounds,6
-essexite_iq_strip,bench_pending_wait_max,60
+essexite_iq_strip,bench_pending_wait_max,181
 essexite_iq_strip,bench_port0_issue_per_cycle,0.981
 essexite_iq_strip,bench_port1_issue_per_cycle,0.981
 essexite_iq_strip,bench_port2_issue_per_cycle,0.981
@@ -92,6 +93,7 @@ essexite_iq_strip,bench_register_access_cycles_max,89
 essexite_iq_strip,bench_relink_pauses_with_holdback,8
 essexite_iq_strip,bench_removed_uops,1616
 essexite_iq_strip,bench_same_register_merges,4471
+essexite_iq_strip,bench_stale_append_rounds,8
 essexite_iq_strip,bench_steady_end_ns,3480.5
 essexite_iq_strip,bench_steady_start_ns,280.5
 essexite_iq_strip,bench_storm_wait_max,40
