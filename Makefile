@@ -42,6 +42,9 @@ include tools/tools.mk
 # the layout's rules, which name GLOBAL_PLACED_DEF, GLOBAL_PLACED_NETLIST and DETAIL_PLACED_DEF for $(REV)
 include flow/layout.mk
 
+# the hand-off views of $(REV), from the routed database and the sign-off extraction
+include flow/views.mk
+
 EQUIV_NETLIST ?= $(GLOBAL_PLACED_NETLIST)
 
 .PHONY: all lint bench synth place layout equiv signoff ci FORCE
@@ -203,7 +206,20 @@ signoff:
 	wait $$base || status=1; wait $$strip || status=1; \
 	grep -hE '^(PASS|FAIL|OPEN|ERROR|N/A|SIGNOFF) ' $(SIGNOFF_LOGS)/base.log $(SIGNOFF_LOGS)/strip.log; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
+	for revision in base strip; do \
+		$(MAKE) --no-print-directory REV=$$revision views-qa views-qa-fails || status=1; \
+	done; \
 	exit $$status
+
+# the hand-off set of both revisions, with a manifest of checksums and the commit
+HANDOFF_DIR := $(BUILD)/handoff/$(TOP)-$(shell git describe --tags --always --dirty 2>/dev/null || echo unknown)
+
+.PHONY: handoff
+handoff:
+	$(MAKE) --no-print-directory REV=base views-qa
+	$(MAKE) --no-print-directory REV=strip views-qa
+	$(PYTHON) scripts/handoff.py --build $(BUILD) --signoff-results $(SIGNOFF_RESULTS) --signoff-logs $(SIGNOFF_LOGS) \
+		--out $(HANDOFF_DIR)
 
 # the checks of our own that the command does not make, on both revisions
 own-checks:
