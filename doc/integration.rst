@@ -62,13 +62,13 @@ group (``clk``, the resets and the register port) from the south-west corner and
 scan) directly above it. The order is fixed in Essexite-IQ interface, section Pin placement.
 
 ``flow/pin_order.csv`` gives each pin's name, edge, order along the edge, layer and coordinate. The coordinate is
-the centre of the pin along its edge in um, x for south and north pins and y for west pins. The file is written
-by ``scripts/pin_order.py`` from the interface lists of Essexite-IQ interface and the pin settings of the layout,
-and is not edited by hand. One file serves both revisions, because the layout places the north pins on the top
-edge of the revision it builds. Their centres lie at y = 135.945 um in ``base`` and 121.635 um in ``strip``, which
-is 14.31 um lower, the 53 rows removed ((496 - 443) x 0.27 um). The floorplan check of run r07 found the 618 south
-and 101 west pins of ``strip`` where ``base`` has them and its nine north pins at the x and layer of ``base``,
-14.310 um lower.
+the centre of the pin along its edge in um, x for south and north pins and y for west pins. The columns
+``y_base`` and ``y_strip`` give the centre's y in each revision. The file is written by ``scripts/pin_order.py``
+from the interface lists of Essexite-IQ interface and the pin settings of the layout, and is not edited by hand.
+One file serves both revisions, because the layout places the north pins on the top edge of the revision it
+builds. Their centres lie at y = 135.945 um in ``base`` and 121.635 um in ``strip``, which is 14.31 um lower, the
+53 rows removed ((496 - 443) x 0.27 um). The floorplan check of run r07 found the 618 south and 101 west pins of
+``strip`` where ``base`` has them and its nine north pins at the x and layer of ``base``, 14.310 um lower.
 
 Signals are routed on M2 to M7, and the sign-off command found no net above M7. The supply grid ends in the M8
 straps described under Power, and the block draws nothing on M9.
@@ -268,29 +268,57 @@ Power was not computed at SS or FF, nor in the shift mode.
 Views
 =====
 
-``make views REV=base`` or ``REV=strip`` builds the views of one revision into ``build/views/REV/``, and ``make
-handoff`` gathers the views of both into ``build/handoff/``.
+``make views REV=base`` or ``REV=strip`` builds the views of one revision into ``build/views/REV/`` from its
+routed database and from the extraction of its sign-off run, so it runs after the sign-off command. ``make
+signoff`` builds and checks them for both revisions after the sign-off runs. ``make handoff`` gathers the
+database, the views, the pin-order file and the run records of both revisions into
+``build/handoff/essexite_iq-VERSION/``, with ``MANIFEST.tsv`` giving the checksum and size of every file and the
+commit that it was built from.
 
-* GDS. The merged GDS that sign-off judged, with each standard cell's own layout. ``fakeregfile_32x46`` has no
-  layout in the kit and stays an empty cell, which the core must fill with its own array. The sixteen instances
-  (6.08 x 16.8 um each) lie in two rows of eight at y = 78.48 um and 101.76 um, between x = 68.148 um and
-  175.100 um, copy A of each bank flipped (FN) and copy B unflipped (N). The sign-off command ran its DRC deck
-  on 70 of 350 windows of ``base`` and 65 of 325 of ``strip``, and traced metal and vias to the cells' pins in
-  place of LVS, since the kit has no LVS deck. Markers of 14 rules that stock blocks also break were not
-  judged.
-* LEF abstract. The outline, every signal pin at its placed position and layer, the ``VDD`` and ``VSS`` pins on
-  M8, and obstructions on M1 to M7 over the core. It holds no antenna data, because the kit has no antenna
-  rules.
-* Liberty at SS, TT and FF. Each corner is written in its own session in the functional mode with ``scan_en``
-  at 0, from constraints without ``set_driving_cell`` and with the parasitics of the sign-off extraction. It
-  models the block at its ports and holds no internal register-to-register paths. Arcs through the pointer
-  table rest on its typical-only view and are estimates. Shift-mode timing is not in the Liberty.
-* Verilog netlists, one with and one without the physical-only cells.
-* SPEF for each corner from the sign-off extraction. The wire parasitics are the same at SS, TT and FF,
-  because one set of RC rules serves all three.
-* SDC for each mode (``func`` and ``shift``), as written from the constrained block.
+==============================  ==========================================================================
+File                            Contents
+==============================  ==========================================================================
+``essexite_iq.gds``             the merged GDS that the sign-off command judged
+``essexite_iq.lef``             abstract: outline, signal pins, ``VDD`` and ``VSS`` on M8, obstructions
+``essexite_iq_SS.lib``, TT, FF  timing model of the functional mode at each corner
+``essexite_iq.v``               netlist without the physical-only cells (fillers and taps)
+``essexite_iq_physical.v``      netlist with every cell and the supply connections
+``essexite_iq_SS.spef``, TT,    parasitics of the sign-off extraction
+FF
+``essexite_iq_func.sdc``,       constraints of each mode as the block is timed, port budgets included
+``essexite_iq_shift.sdc``
+==============================  ==========================================================================
+
+The GDS holds each standard cell's own layout. ``fakeregfile_32x46`` has no layout in the kit and stays an
+empty cell, which the core must fill with its own array. The sixteen instances (6.08 x 16.8 um each) lie in two
+rows of eight at y = 78.48 um and 101.76 um, between x = 68.148 um and 175.100 um, copy A of each bank flipped
+(FN) and copy B unflipped (N). The sign-off command ran its DRC deck on 70 of 350 windows of ``base`` and 65 of
+325 of ``strip``, and traced metal and vias to the cells' pins in place of LVS, since the kit has no LVS deck.
+
+The LEF obstructs M1 to M7 over the whole core, from (1.08, 1.08) um to the core's north-east corner, so the
+core can route over the block on M8 and M9 only, between and across the supply straps. The signal pins lie in
+the 1.08 um margin outside that obstruction. The LEF holds no antenna data, because the kit has no antenna
+rules.
+
+Each Liberty file is written in a session of its own with only its corner loaded, in the functional mode with
+``scan_en`` at 0, with the parasitics of the sign-off extraction. Its constraints leave out
+``set_driving_cell``, clock uncertainty and the 5 % on-chip variation derate. The core must therefore apply its
+own derate and uncertainty to the block's arcs as to its own cells. The macro's own margin of 0.90 and 1.10
+stays in, because it covers the typical-only view. The model describes the block at its ports: setup and hold
+checks of the inputs against ``clk`` and ``reg_clk``, clock-to-output arcs, the clock tree's latency at the
+clock pins, pin capacitances and limits. It holds no internal register-to-register path and no power. The model
+writer leaves out exceptions with ``-to`` or ``-through``, so ``scan_out``, which the functional mode does not
+time, has clock-to-output arcs. Arcs that pass through the pointer table rest on its typical-only view and are
+estimates. Shift-mode timing is not modelled, and the scan ports are timed from ``essexite_iq_shift.sdc``.
+
+The SPEF files of the three corners are identical, because one set of RC rules serves all three. The SDC files
+name register clock pins inside the block as the reference of each port budget, so they serve timing of the
+block alone or flat timing of the core with the block's netlist.
 
 ``make views-qa`` checks the views against the database and against each other. Every netlist port must be in
-the LEF and in each Liberty with its direction and bus order, the LEF pins must lie where the pin-order file and
-the DEF put them, and the Liberty clock-to-output and setup values of a few port paths must agree with static
-timing of the routed block at that corner within a few picoseconds.
+the LEF and in each Liberty with its direction and bus order, every LEF pin must lie at the DEF's layer and shape
+and at the edge, order and position of the pin-order file, ``VDD`` and ``VSS`` must be on M8 alone, and the
+obstructions must cover M1 to M7 and no pin. For six clock-to-output and six setup arcs of each corner, the
+model's value at zero input slew and least load must agree within 3 ps with static timing of the routed block at
+that corner under the same constraints. ``make views-qa-fails`` shows the check failing on a copy with one pin a
+track off, one bus in reversed bit order and one timing figure 10 ps away.
