@@ -63,7 +63,7 @@ def main():
             gathered[f"{revision}/{target}"] = source
     for record in RECORDS:
         gathered[f"records/{Path(record).name}"] = Path(record)
-    for record in sorted(Path("runs").glob("release-*.rst")):
+    for record in sorted(Path("runs").glob("*.rst")):
         gathered[f"records/{record.name}"] = record
 
     missing = [str(source) for source in gathered.values() if not source.is_file()]
