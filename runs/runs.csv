@@ -9,3 +9,5 @@ r07,signoff-base,ad5901f,signoff,0.0385,0.0,0.0155,0,0,12126.7
 r07,signoff-strip,ad5901f,signoff,0.0299,0.0,0.0165,0,0,12148.6
 r08,release-base,771d961,signoff-release,0.0385,0.0,0.0155,0,0,12126.7
 r08,release-strip,771d961,signoff-release,0.0299,0.0,0.0165,0,0,12148.6
+r09,release-base,bfdbe7d,signoff-release,0.0385,0.0,0.0155,0,0,12126.7
+r09,release-strip,bfdbe7d,signoff-release,0.0299,0.0,0.0165,0,0,12148.6
