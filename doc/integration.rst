@@ -7,7 +7,8 @@ queue entries and sixteen ``fakeregfile_32x46`` macros that hold the successor-p
 integer datapath meet it on the south edge, the load-store unit on the north edge, and the clocks, resets,
 register port, flush and scan ports enter on the west edge. The port-level behaviour is defined in Essexite-IQ
 interface and the micro-architecture in Essexite-IQ specification. Every figure below comes from run r07, the
-sign-off of both revisions from one clean checkout, unless another run is named.
+sign-off of both revisions from one clean checkout, unless another run is named. The release run r09 rebuilt
+both layouts bit for bit and repeated every one of its sign-off figures.
 
 Revisions
 =========
