@@ -45,9 +45,10 @@ lint = $(GATESYN) lint --rules chip --portable --no-async --rising-only --no-thr
 	--top $(TOP) --ports '$(lint_ports)' $(foreach model,$(2),--ours $(model)) --empty-blackboxes --gate ICGx1_ASAP7_75t_R \
 	--clock clk --reset rst_n -f $(1) </dev/null >$(3) 2>&1 || $(call show_log,$(3))
 
-# $(call equiv,NETLIST,FOLDER,LOG): the netlist against the RTL, scan held off, macros compared at their pins
-equiv = $(PYTHON) tools/equiv.py --top $(TOP) --netlist $(1) --folder $(2) --stages $(SYNTH_DIR)/stages \
-	--libs '$(SYNTH_LIBS)' --rtl '$(RTL)' --models '$(MACRO_MODELS)' --threads $(THREADS) \
+# $(call equiv,NETLIST,FOLDER,LOG[,SYNTH_FOLDER,RTL]): the netlist against the RTL, scan held off, macros compared
+# at their pins; a patched copy names its own synthesis folder and RTL
+equiv = $(PYTHON) tools/equiv.py --top $(TOP) --netlist $(1) --folder $(2) --stages $(or $(4),$(SYNTH_DIR))/stages \
+	--libs '$(SYNTH_LIBS)' --rtl '$(or $(5),$(RTL))' --models '$(MACRO_MODELS)' --threads $(THREADS) \
 	--gatesyn $(GATESYN) --eqcheck $(EQCHECK) </dev/null >$(3) 2>&1 || $(call show_log,$(3))
 
 # $(call equiv_netlists,GOLDEN,CANDIDATE,FOLDER,LOG): two netlists of the layout, register by register, with the scan
