@@ -127,7 +127,8 @@ def main():
     base = arguments.revision != "base" and arguments.base_def.is_file()
     if base:
         base_die, base_rows, base_components, base_pins, _ = read_def(arguments.base_def)
-        print(f"against {arguments.base_def}")
+        shown = arguments.base_def.relative_to(ROOT) if arguments.base_def.is_relative_to(ROOT) else arguments.base_def
+        print(f"against {shown}")
     elif arguments.revision != "base":
         report.check("base layout", False, f"no {arguments.base_def} to compare with")
 
