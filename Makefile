@@ -45,6 +45,9 @@ include flow/layout.mk
 # the hand-off views of $(REV), from the routed database and the sign-off extraction
 include flow/views.mk
 
+# release 1.1: the fp/simd issue limit on the released databases
+include eco/fp_limit/rules.mk
+
 EQUIV_NETLIST ?= $(GLOBAL_PLACED_NETLIST)
 
 .PHONY: all lint bench synth place layout equiv signoff ci FORCE
@@ -83,9 +86,10 @@ BENCH_DIR := $(BUILD)/bench
 PERIOD_NS := $(call design,[str(d["clocks"][0]["period_ns"])])
 BENCH_CELLS := $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 
-# $(call run_bench,BINARY,FOLDER): every run of design.json, passing on a last line BENCH PASS alone
+# $(call run_bench,BINARY,FOLDER[,DESIGN]): every run of design.json, or of a patched copy's, passing on a last line
+# BENCH PASS alone
 define run_bench
-$(PYTHON) -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))' > $(2)/runs.txt
+$(PYTHON) -c 'import json; print("\n".join(json.load(open("$(or $(3),design.json)"))["bench"]["plusargs"]))' > $(2)/runs.txt
 failed=0; while read -r plusargs; do \
 	log=$(2)/$$(echo "$$plusargs" | tr -c 'a-z0-9=\n' '_').log; \
 	if timeout 120 $(1) $$plusargs +period_ns=$(PERIOD_NS) </dev/null >$$log 2>&1 \
@@ -187,9 +191,10 @@ equiv-revisions-fails: $(BUILD)/base/final.v $(BUILD)/strip/final.v | $(SYNTH_LI
 		then echo "the revisions were proved equal with two chains of strip exchanged"; exit 1; fi
 	tail -n 4 $(REVISIONS_DIR)_swapped.log
 
-# sign-off of both revisions from one synthesis: base, then strip from base's scan-stitched netlist. The two
-# runs of the command go side by side, the second five minutes later, since each spends most of its time in a
-# one-thread audit of the constraints; a run alone peaked near 20 GB
+# sign-off of release 1.1: both released layouts are rebuilt (base, then strip from base's scan-stitched netlist),
+# the fp/simd issue limit is applied to each by ECO, and both ECO'd revisions are signed off. The two runs of the
+# command go side by side, the second five minutes later, since each spends most of its time in a one-thread
+# audit of the constraints; a run alone peaked near 20 GB
 SIGNOFF_JOBS ?= 3
 SIGNOFF_FLAGS ?=
 SIGNOFF_LOGS := $(BUILD)/signoff_logs
@@ -198,28 +203,48 @@ SIGNOFF_LOGS := $(BUILD)/signoff_logs
 signoff:
 	$(MAKE) --no-print-directory REV=base layout
 	$(MAKE) --no-print-directory REV=strip layout
+	$(MAKE) --no-print-directory fp-limit-synth
+	$(MAKE) --no-print-directory REV=base fp-limit-layout
+	$(MAKE) --no-print-directory REV=strip fp-limit-layout
 	@mkdir -p $(SIGNOFF_LOGS)
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) >$(SIGNOFF_LOGS)/base.log 2>&1 & base=$$!; \
+	signoff run signoff/$(TOP)_fp_limit.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) >$(SIGNOFF_LOGS)/base.log 2>&1 & base=$$!; \
 	sleep 300; \
-	signoff run signoff/$(TOP)_strip.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) >$(SIGNOFF_LOGS)/strip.log 2>&1 & strip=$$!; \
+	signoff run signoff/$(TOP)_strip_fp_limit.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) >$(SIGNOFF_LOGS)/strip.log 2>&1 & \
+		strip=$$!; \
 	wait $$base || status=1; wait $$strip || status=1; \
 	grep -hE '^(PASS|FAIL|OPEN|ERROR|N/A|SIGNOFF) ' $(SIGNOFF_LOGS)/base.log $(SIGNOFF_LOGS)/strip.log; \
-	$(MAKE) --no-print-directory own-checks || status=1; \
+	$(MAKE) --no-print-directory fp-limit-own-checks || status=1; \
 	for revision in base strip; do \
-		$(MAKE) --no-print-directory REV=$$revision views-qa views-qa-fails || status=1; \
+		$(MAKE) --no-print-directory RELEASE=1.1 REV=$$revision views-qa views-qa-fails || status=1; \
 	done; \
 	exit $$status
 
-# the hand-off set of both revisions, with a manifest of checksums and the commit
+# release 1.0 as it was signed off: the released databases, their sign-off and the checks of our own
+.PHONY: signoff-1.0
+signoff-1.0:
+	$(MAKE) --no-print-directory REV=base layout
+	$(MAKE) --no-print-directory REV=strip layout
+	@mkdir -p $(SIGNOFF_LOGS)_1.0
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) >$(SIGNOFF_LOGS)_1.0/base.log 2>&1 & base=$$!; \
+	sleep 300; \
+	signoff run signoff/$(TOP)_strip.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) >$(SIGNOFF_LOGS)_1.0/strip.log 2>&1 & \
+		strip=$$!; \
+	wait $$base || status=1; wait $$strip || status=1; \
+	grep -hE '^(PASS|FAIL|OPEN|ERROR|N/A|SIGNOFF) ' $(SIGNOFF_LOGS)_1.0/base.log $(SIGNOFF_LOGS)_1.0/strip.log; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	exit $$status
+
+# the hand-off set of both revisions of release 1.1, with a manifest of checksums and the commit
 HANDOFF_DIR := $(BUILD)/handoff/$(TOP)-$(shell git describe --tags --always --dirty 2>/dev/null || echo unknown)
 
 .PHONY: handoff
 handoff:
-	$(MAKE) --no-print-directory REV=base views-qa
-	$(MAKE) --no-print-directory REV=strip views-qa
+	$(MAKE) --no-print-directory RELEASE=1.1 REV=base views-qa
+	$(MAKE) --no-print-directory RELEASE=1.1 REV=strip views-qa
 	$(PYTHON) scripts/handoff.py --build $(BUILD) --signoff-results $(SIGNOFF_RESULTS) --signoff-logs $(SIGNOFF_LOGS) \
-		--out $(HANDOFF_DIR)
+		--release 1.1 --out $(HANDOFF_DIR)
 
 # the checks of our own that the command does not make, on both revisions
 own-checks:

@@ -1,9 +1,20 @@
 # hand-off views of $(REV), from the routed database and the sign-off extraction
 
+# RELEASE=1.1 takes the views of the revision with the fp/simd issue limit, made by ECO on the released database
+RELEASE ?= 1.0
+ifeq ($(RELEASE),1.1)
+VIEW_SOURCE := $(BUILD)/fp_limit/$(REV)
+SIGNOFF_NAME := $(if $(filter strip,$(REV)),$(TOP)_strip,$(TOP))_fp_limit
+VIEWS_DIR := $(BUILD)/fp_limit/views/$(REV)
+VIEW_STAMP := fp_limit-$(REV)
+else
+VIEW_SOURCE := $(BUILD_DIR)
 SIGNOFF_NAME := $(if $(filter strip,$(REV)),$(TOP)_strip,$(TOP))
+VIEWS_DIR := $(BUILD)/views/$(REV)
+VIEW_STAMP := $(REV)
+endif
 SIGNOFF_RESULTS ?= $(BUILD)/signoff
 SIGNOFF_PARASITICS := $(SIGNOFF_RESULTS)/$(SIGNOFF_NAME)/parasitics
-VIEWS_DIR := $(BUILD)/views/$(REV)
 VIEWS_QA_DIR := $(VIEWS_DIR)/qa
 VIEW_CORNERS := SS TT FF
 VIEW_MODES := func shift
@@ -17,7 +28,7 @@ VIEW_SDC := $(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/$(TOP)_$(mode).sdc)
 VIEW_GDS := $(VIEWS_DIR)/$(TOP).gds
 VIEWS := $(VIEW_GDS) $(VIEW_LEF) $(VIEW_NETLISTS) $(VIEW_LIBERTY) $(VIEW_SPEF) $(VIEW_SDC)
 
-$(STAMPS)/$(REV)-views.sha: FORCE
+$(STAMPS)/$(VIEW_STAMP)-views.sha: FORCE
 	@mkdir -p $(@D)
 	@$(PYTHON) scripts/stamp.py $@ --text $(REV) flow/views.tcl flow/corners.tcl flow/settings.tcl $(SDC_FUNC) $(SDC_SHIFT)
 
@@ -25,44 +36,44 @@ $(STAMPS)/$(REV)-views.sha: FORCE
 $(SIGNOFF_PARASITICS)/%.spef:
 	@echo "no sign-off extraction at $@: run the sign-off command on $(REV) first"; exit 1
 
-$(VIEW_LEF) $(VIEW_NETLISTS) &: $(BUILD_DIR)/final.odb $(STAMPS)/$(REV)-views.sha
+$(VIEW_LEF) $(VIEW_NETLISTS) &: $(VIEW_SOURCE)/final.odb $(STAMPS)/$(VIEW_STAMP)-views.sha
 	@mkdir -p $(VIEWS_DIR)
-	VIEW=abstract $(call pnr,flow/views.tcl,$(VIEWS_DIR)/abstract.log)
+	BUILD_DIR=$(VIEW_SOURCE) VIEW=abstract $(call pnr,flow/views.tcl,$(VIEWS_DIR)/abstract.log)
 
-$(VIEWS_DIR)/$(TOP)_%.lib: $(BUILD_DIR)/final.odb $(SIGNOFF_PARASITICS)/%.spef $(STAMPS)/$(REV)-views.sha
+$(VIEWS_DIR)/$(TOP)_%.lib: $(VIEW_SOURCE)/final.odb $(SIGNOFF_PARASITICS)/%.spef $(STAMPS)/$(VIEW_STAMP)-views.sha
 	@mkdir -p $(VIEWS_DIR)
-	VIEW=liberty VIEW_CORNER=$* $(call pnr,flow/views.tcl,$(VIEWS_DIR)/liberty_$*.log)
+	BUILD_DIR=$(VIEW_SOURCE) VIEW=liberty VIEW_CORNER=$* $(call pnr,flow/views.tcl,$(VIEWS_DIR)/liberty_$*.log)
 	$(call pnr_check,$(VIEWS_DIR)/liberty_$*.log)
 
 $(VIEWS_DIR)/$(TOP)_%.spef: $(SIGNOFF_PARASITICS)/%.spef
 	@mkdir -p $(VIEWS_DIR)
 	cp $< $@
 
-$(VIEWS_DIR)/$(TOP)_%.sdc: $(BUILD_DIR)/final.odb $(SIGNOFF_PARASITICS)/SS.spef $(STAMPS)/$(REV)-views.sha
+$(VIEWS_DIR)/$(TOP)_%.sdc: $(VIEW_SOURCE)/final.odb $(SIGNOFF_PARASITICS)/SS.spef $(STAMPS)/$(VIEW_STAMP)-views.sha
 	@mkdir -p $(VIEWS_DIR)
-	VIEW=sdc VIEW_MODE=$* $(call pnr,flow/views.tcl,$(VIEWS_DIR)/sdc_$*.log)
+	BUILD_DIR=$(VIEW_SOURCE) VIEW=sdc VIEW_MODE=$* $(call pnr,flow/views.tcl,$(VIEWS_DIR)/sdc_$*.log)
 	$(call pnr_check,$(VIEWS_DIR)/sdc_$*.log)
 
-$(VIEW_GDS): $(FINAL_LAYOUT_GDS)
+$(VIEW_GDS): $(VIEW_SOURCE)/final.gds
 	@mkdir -p $(VIEWS_DIR)
 	cp $< $@
 
 # checks of the views against the database and each other
-$(STAMPS)/$(REV)-views-qa.sha: FORCE
+$(STAMPS)/$(VIEW_STAMP)-views-qa.sha: FORCE
 	@mkdir -p $(@D)
 	@$(PYTHON) scripts/stamp.py $@ --text $(REV) scripts/views_timing.tcl scripts/check_views.py flow/pin_order.csv
 
-$(VIEWS_QA_DIR)/timing_%.tsv: $(BUILD_DIR)/final.odb $(SIGNOFF_PARASITICS)/%.spef $(STAMPS)/$(REV)-views.sha \
-		$(STAMPS)/$(REV)-views-qa.sha
+$(VIEWS_QA_DIR)/timing_%.tsv: $(VIEW_SOURCE)/final.odb $(SIGNOFF_PARASITICS)/%.spef $(STAMPS)/$(VIEW_STAMP)-views.sha \
+		$(STAMPS)/$(VIEW_STAMP)-views-qa.sha
 	@mkdir -p $(VIEWS_QA_DIR)
-	QA_DIR=$(VIEWS_QA_DIR) VIEW_CORNER=$* $(call pnr,scripts/views_timing.tcl,$(VIEWS_QA_DIR)/timing_$*.log)
+	BUILD_DIR=$(VIEW_SOURCE) QA_DIR=$(VIEWS_QA_DIR) VIEW_CORNER=$* $(call pnr,scripts/views_timing.tcl,$(VIEWS_QA_DIR)/timing_$*.log)
 	$(call pnr_check,$(VIEWS_QA_DIR)/timing_$*.log)
 
 VIEWS_QA_TIMING := $(foreach corner,$(VIEW_CORNERS),$(VIEWS_QA_DIR)/timing_$(corner).tsv)
-check_views = $(PYTHON) scripts/check_views.py --views $(1) --timing $(2) --def $(FINAL_LAYOUT_DEF) \
+check_views = $(PYTHON) scripts/check_views.py --views $(1) --timing $(2) --def $(VIEW_SOURCE)/final.def \
 	--pin-order flow/pin_order.csv --revision $(REV)
 
-$(VIEWS_QA_DIR)/passed: $(VIEWS) $(VIEWS_QA_TIMING) $(FINAL_LAYOUT_DEF)
+$(VIEWS_QA_DIR)/passed: $(VIEWS) $(VIEWS_QA_TIMING) $(VIEW_SOURCE)/final.def
 	$(call check_views,$(VIEWS_DIR),$(VIEWS_QA_DIR)) | tee $(VIEWS_QA_DIR)/check_views.log
 	touch $@
 

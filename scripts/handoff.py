@@ -21,12 +21,17 @@ def git(*arguments):
     return result.stdout.strip()
 
 
-def revision_files(build, revision, signoff_results, signoff_logs):
+def revision_files(build, revision, signoff_results, signoff_logs, release):
     name = TOP if revision == "base" else f"{TOP}_{revision}"
+    source = build / revision
     views = build / "views" / revision
+    if release == "1.1":
+        name += "_fp_limit"
+        source = build / "fp_limit" / revision
+        views = build / "fp_limit" / "views" / revision
     files = {
-        "database/final.odb": build / revision / "final.odb",
-        "database/final.def": build / revision / "final.def",
+        "database/final.odb": source / "final.odb",
+        "database/final.def": source / "final.def",
         f"gds/{TOP}.gds": views / f"{TOP}.gds",
         f"lef/{TOP}.lef": views / f"{TOP}.lef",
         f"netlist/{TOP}.v": views / f"{TOP}.v",
@@ -41,6 +46,9 @@ def revision_files(build, revision, signoff_results, signoff_logs):
         files[f"spef/{TOP}_{corner}.spef"] = views / f"{TOP}_{corner}.spef"
     for mode in MODES:
         files[f"sdc/{TOP}_{mode}.sdc"] = views / f"{TOP}_{mode}.sdc"
+    if release == "1.1":
+        files["records/eco.rpt"] = source / "eco.rpt"
+        files["records/scan_chains.rpt"] = source / "scan_chains.rpt"
     return files
 
 
@@ -49,6 +57,7 @@ def main():
     parser.add_argument("--build", default=Path("build"), type=Path)
     parser.add_argument("--signoff-results", default=Path("build/signoff"), type=Path)
     parser.add_argument("--signoff-logs", default=Path("build/signoff_logs"), type=Path)
+    parser.add_argument("--release", default="1.0", choices=("1.0", "1.1"))
     parser.add_argument("--out", required=True, type=Path)
     arguments = parser.parse_args()
 
@@ -59,12 +68,14 @@ def main():
     gathered = {}
     for revision in ("base", "strip"):
         for target, source in revision_files(arguments.build, revision, arguments.signoff_results,
-                                             arguments.signoff_logs).items():
+                                             arguments.signoff_logs, arguments.release).items():
             gathered[f"{revision}/{target}"] = source
     for record in RECORDS:
         gathered[f"records/{Path(record).name}"] = Path(record)
     for record in sorted(Path("runs").glob("*.rst")):
         gathered[f"records/{record.name}"] = record
+    if arguments.release == "1.1":
+        gathered["records/fp_limit_changes.tcl"] = Path("eco/fp_limit/changes.tcl")
 
     missing = [str(source) for source in gathered.values() if not source.is_file()]
     if missing:

@@ -1,4 +1,4 @@
-include = ["signoff/essexite_iq.limits.toml", "signoff/essexite_iq.common.toml"]
+include = ["signoff/essexite_iq.limits.toml", "signoff/essexite_iq.common.toml", "signoff/essexite_iq.release_1_0.toml"]
 name = "essexite_iq_strip"
 design = "design.json"
 

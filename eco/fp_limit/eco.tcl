@@ -1,0 +1,405 @@
+source $::env(FLOW_DIR)/settings.tcl
+source $::env(FLOW_DIR)/report.tcl
+
+# the released routed database, with its own extraction
+set output_dir $::env(ECO_DIR)
+set build_dir [file dirname $::env(RELEASED_DB)]
+read_stage_corners [file rootname [file tail $::env(RELEASED_DB)]]
+foreach corner {slow fast} {
+  read_spef -corner $corner $build_dir/final.spef
+}
+set build_dir $output_dir
+set block [ord::get_db_block]
+
+proc db_name {name} {
+  return [string map {[ \\[ ] \\]} $name]
+}
+
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
+}
+
+# the released cells, places and connections
+set masters [dict create]
+set locations [dict create]
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+  dict set locations [$inst getName] [$inst getLocation]
+}
+set connections [dict create]
+foreach net [$block getNets] {
+  dict set connections [$net getName] [net_pins $net]
+}
+set released_timing [worst_slack -max]
+
+# port-3 pick slack: the worst path that the port-3 grant ends in, at the issue register (valid and data) and
+# at the entries' port-3 valid flops
+proc pick_slack {} {
+  set endpoints [get_pins -quiet [list {u_issue.iss_valid\[3\]$_SDFF_PP0_/D} {u_issue.g_port\[3\].issue_word*/D}]]
+  foreach index {3 7 11 15 19 23 27 31 35 39 43 47 51 55 59 63 67 71 75 79 83 87 91 95 99 103 107 111 115 119 123 127} {
+    lappend endpoints {*}[get_pins -quiet [list "u_entries.on_port\\\[$index\\\]\$_SDFF_PP0_/D"]]
+  }
+  set worst 1e9
+  foreach pin $endpoints {
+    set slack [get_property $pin slack_max]
+    if {$slack < $worst} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+set pick_before [pick_slack]
+puts "eco: port-3 pick slack before [format %.1f $pick_before] ps"
+
+# fill out, so that new cells find free sites
+remove_fillers
+foreach {layer adjustment} $global_route_adjustment {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -start_incremental
+
+# the change list's commands
+proc add_cell {name master} {
+  set block [ord::get_db_block]
+  set lib_master [[ord::get_db] findMaster $master]
+  if {$lib_master eq "NULL"} {
+    error "no master $master"
+  }
+  set inst [odb::dbInst_create $block $lib_master [db_name $name]]
+  if {$inst eq "NULL"} {
+    error "cannot create $name"
+  }
+  lappend ::added $inst
+}
+
+proc add_net {name} {
+  set net [odb::dbNet_create [ord::get_db_block] [db_name $name]]
+  if {$net eq "NULL"} {
+    error "cannot create net $name"
+  }
+}
+
+proc find_inst {name} {
+  set inst [[ord::get_db_block] findInst [db_name $name]]
+  if {$inst eq "NULL"} {
+    error "no instance $name"
+  }
+  return $inst
+}
+
+proc find_net {name} {
+  set net [[ord::get_db_block] findNet $name]
+  if {$net eq "NULL"} {
+    set net [[ord::get_db_block] findNet [db_name $name]]
+  }
+  if {$net eq "NULL"} {
+    error "no net $name"
+  }
+  return $net
+}
+
+proc hook {inst_name pin net_name} {
+  set iterm [[find_inst $inst_name] findITerm $pin]
+  if {[$iterm getNet] ne "NULL"} {
+    error "$inst_name/$pin is already connected"
+  }
+  $iterm connect [find_net $net_name]
+}
+
+proc move_pin {inst_name pin net_name} {
+  set iterm [[find_inst $inst_name] findITerm $pin]
+  $iterm disconnect
+  $iterm connect [find_net $net_name]
+}
+
+proc pin_net {inst_name pin} {
+  set net [[[find_inst $inst_name] findITerm $pin] getNet]
+  if {$net eq "NULL"} {
+    error "$inst_name/$pin has no net"
+  }
+  return [$net getName]
+}
+
+# the copy of an input port's signal, through buffers, whose driver lies nearest the anchor
+proc port_net {port anchor_name} {
+  set block [ord::get_db_block]
+  set bterm [$block findBTerm $port]
+  if {$bterm eq "NULL"} {
+    set bterm [$block findBTerm [db_name $port]]
+  }
+  set anchor [[find_inst $anchor_name] getLocation]
+  set best [$bterm getNet]
+  set best_distance 1e12
+  set queue [list [$bterm getNet]]
+  while {[llength $queue] > 0} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]] || ![$iterm isInputSignal]} {
+        continue
+      }
+      set output [[$inst findITerm Y] getNet]
+      lassign [$inst getLocation] x y
+      set distance [expr {abs($x - [lindex $anchor 0]) + abs($y - [lindex $anchor 1])}]
+      if {$distance < $best_distance} {
+        set best_distance $distance
+        set best $output
+      }
+      lappend queue $output
+    }
+  }
+  return [$best getName]
+}
+
+# a new scan register goes right before a released one, or before the output buffer of a chain's port
+proc chain_before {name following pin} {
+  set block [ord::get_db_block]
+  if {$pin eq "port"} {
+    set bterm [$block findBTerm $following]
+    if {$bterm eq "NULL"} {
+      set bterm [$block findBTerm [db_name $following]]
+    }
+    set driver [[$bterm getNet] getFirstOutput]
+    if {![regexp {^(BUF|HB)} [[[$driver getInst] getMaster] getName]]} {
+      error "$following is not driven by a buffer"
+    }
+    set iterm [[$driver getInst] findITerm A]
+  } else {
+    set iterm [[find_inst $following] findITerm $pin]
+  }
+  set feed [$iterm getNet]
+  $iterm disconnect
+  $iterm connect [find_net [pin_net $name QN]]
+  [[find_inst $name] findITerm SI] connect $feed
+}
+
+set added {}
+source $::env(CHANGE_LIST)
+puts "eco: [llength $added] cells added by the change list"
+
+# unconnected pins of the new cells are an error
+foreach inst $added {
+  foreach iterm [$inst getITerms] {
+    if {([$iterm isInputSignal] || [$iterm isOutputSignal]) && [$iterm getNet] eq "NULL" && [[$iterm getMTerm] getName] ni {QN}} {
+      error "[$inst getName]/[[$iterm getMTerm] getName] is not connected"
+    }
+  }
+}
+
+# released gates that the change left without loads, swept until none is left
+set removed {}
+set swept 1
+while {$swept > 0} {
+  set swept 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] ne "CORE" || [regexp {^(SDF|DFF|DLL|ICG|TAPCELL|FILLER|TIE)} [$master getName]]} {
+      continue
+    }
+    set used 0
+    set outputs 0
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal]} {
+        continue
+      }
+      incr outputs
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ([$net getITermCount] > 1 || [$net getBTermCount] > 0)} {
+        set used 1
+      }
+    }
+    if {$outputs > 0 && !$used} {
+      set nets {}
+      foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] ne "NULL" && ([$iterm isInputSignal] || [$iterm isOutputSignal])} {
+          lappend nets [$iterm getNet]
+        }
+      }
+      lappend removed [$inst getName]
+      odb::dbInst_destroy $inst
+      incr swept
+      foreach net $nets {
+        if {[$net getITermCount] == 0 && [$net getBTermCount] == 0} {
+          odb::dbNet_destroy $net
+        }
+      }
+    }
+  }
+}
+puts "eco: [llength $removed] released gates left without loads removed"
+
+# new cells start at the centre of the cells that they connect to
+proc place_near {inst} {
+  set sum_x 0
+  set sum_y 0
+  set count 0
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || !([$iterm isInputSignal] || [$iterm isOutputSignal]) || [$net getSigType] ne "SIGNAL" || [$net getITermCount] > 40} {
+      continue
+    }
+    foreach other [$net getITerms] {
+      set neighbour [$other getInst]
+      if {$neighbour eq $inst || ![$neighbour isPlaced]} {
+        continue
+      }
+      lassign [$neighbour getLocation] x y
+      incr sum_x $x
+      incr sum_y $y
+      incr count
+    }
+  }
+  if {$count > 0} {
+    $inst setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
+    $inst setPlacementStatus PLACED
+  }
+  return $count
+}
+for {set pass 0} {$pass < 4} {incr pass} {
+  foreach inst $added {
+    place_near $inst
+  }
+}
+foreach inst $added {
+  if {![$inst isPlaced]} {
+    error "no place found for [$inst getName]"
+  }
+}
+
+# released cells are neither moved nor resized: repairs may only add cells and size the new ones
+set released_insts {}
+foreach inst [$block getInsts] {
+  if {[dict exists $masters [$inst getName]]} {
+    $inst setDoNotTouch 1
+    lappend released_insts $inst
+  }
+}
+proc legalize_new {} {
+  global released_insts
+  set statuses {}
+  foreach inst $released_insts {
+    lappend statuses [$inst getPlacementStatus]
+    $inst setPlacementStatus LOCKED
+  }
+  detailed_placement
+  foreach inst $released_insts status $statuses {
+    $inst setPlacementStatus $status
+  }
+}
+legalize_new
+estimate_parasitics -placement
+
+# repairs of what the change touches
+unset_case_analysis [get_ports scan_en]
+repair_design
+set_case_analysis 0 [get_ports scan_en]
+unset_dont_use $hold_delay_cells
+repair_timing -hold -hold_margin $eco_hold_margin
+set_dont_use $hold_delay_cells
+if {[worst_slack -max] < 0} {
+  repair_timing -setup -sequence {size buffer swap}
+}
+legalize_new
+check_placement -verbose
+foreach inst $released_insts {
+  $inst setDoNotTouch 0
+}
+
+# every released cell keeps its place and master
+set moved 0
+foreach inst $released_insts {
+  set name [$inst getName]
+  if {[$inst getLocation] ne [dict get $locations $name] || [[$inst getMaster] getName] ne [dict get $masters $name]} {
+    incr moved
+    puts "eco: released cell $name moved or resized"
+  }
+}
+if {$moved > 0} {
+  error "$moved released cells moved or resized"
+}
+set new_cells 0
+foreach inst [$block getInsts] {
+  if {![dict exists $masters [$inst getName]]} {
+    incr new_cells
+  }
+}
+
+# wires of every net whose pins changed
+set rewired 0
+set rewired_nets {}
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[dict exists $connections $name] && [dict get $connections $name] eq [net_pins $net]} {
+    continue
+  }
+  incr rewired
+  lappend rewired_nets $name
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "eco: $rewired nets new or with changed pins"
+global_route -end_incremental
+
+set antenna_violations [check_and_repair_antennas $build_dir/eco_antenna.rpt]
+puts "eco: $antenna_violations antenna violations after global routing"
+set violations [route_in_detail $build_dir/eco_drc.rpt]
+puts "eco: $violations violations left by the router"
+if {$violations > 0} {
+  write_db $build_dir/eco_failed.odb
+  error "$violations router violations, see $build_dir/eco_drc.rpt"
+}
+
+# fill and checks
+filler_placement $filler_masters
+global_connect
+check_placement -verbose
+set antenna_violations [check_antennas -report_file $build_dir/final_antenna.rpt]
+if {$antenna_violations > 0} {
+  error "$antenna_violations antenna violations"
+}
+set unrouted {}
+foreach net [$block getNets] {
+  if {[$net getSigType] in {SIGNAL CLOCK} && [$net getITermCount] + [$net getBTermCount] > 1 && [$net getWire] eq "NULL"} {
+    lappend unrouted [$net getName]
+  }
+}
+if {[llength $unrouted] > 0} {
+  error "[llength $unrouted] nets without wires: [join [lrange $unrouted 0 9] {, }]"
+}
+
+write_db $build_dir/final.odb
+write_def $build_dir/final.def
+write_verilog -remove_cells $filler_masters $build_dir/final.v
+
+extract_parasitics -ext_model_file $extraction_rules
+write_spef $build_dir/final.spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $build_dir/final.spef
+}
+set pick_after [pick_slack]
+report_stage final
+
+set figures [open $build_dir/eco.rpt w]
+puts $figures [format "%-28s %s" revision $revision]
+puts $figures [format "%-28s %d" "cells added by the list" [llength $added]]
+puts $figures [format "%-28s %d" "cells added in all" $new_cells]
+puts $figures [format "%-28s %d" "released gates removed" [llength $removed]]
+puts $figures [format "%-28s %d" "released cells moved" $moved]
+puts $figures [format "%-28s %d" "nets rerouted" $rewired]
+puts $figures [format "%-28s %d" "router violations" $violations]
+puts $figures [format "%-28s %.1f ps" "port-3 pick slack before" $pick_before]
+puts $figures [format "%-28s %.1f ps" "port-3 pick slack after" $pick_after]
+close $figures
+set listing [open $build_dir/removed.txt w]
+puts $listing [join $removed \n]
+close $listing

@@ -1,0 +1,230 @@
+# release 1.1: the fp/simd issue limit, as a patch to a copy of the 1.0 sources and an ECO on each revision's
+# released routed database
+
+FP_LIMIT := eco/fp_limit
+FP_DIR := $(BUILD)/fp_limit
+FP_SRC := $(FP_DIR)/src
+FP_DESIGN := $(FP_SRC)/design.json
+FP_PATCHES := $(FP_LIMIT)/rtl.patch $(wildcard $(FP_LIMIT)/model.patch $(FP_LIMIT)/tb.patch $(FP_LIMIT)/tests.patch \
+	$(FP_LIMIT)/design.patch)
+FP_TREES := rtl tb model tests
+
+fp_design = $(shell $(PYTHON) -c 'import json; d = json.load(open("$(FP_DESIGN)")); print(" ".join($(1)))' 2>/dev/null)
+
+.PHONY: fp-limit-src fp-limit-synth fp-limit-lint fp-limit-bench
+
+$(STAMPS)/fp_limit-src.sha: FORCE
+	@mkdir -p $(@D)
+	@$(PYTHON) scripts/stamp.py $@ design.json scripts/patched_copy.py $(FP_PATCHES) \
+		$(shell find $(FP_TREES) -type f | sort)
+
+# the patched copy, with its own design description
+fp-limit-src: $(FP_DESIGN)
+
+$(FP_DESIGN): $(STAMPS)/fp_limit-src.sha
+	$(PYTHON) scripts/patched_copy.py --out $(FP_SRC) --patch $(FP_PATCHES) -- $(FP_TREES)
+
+# the patched RTL, resynthesized with the script and libraries of release 1.0
+FP_SYNTH_DIR := $(FP_DIR)/synth
+FP_NETLIST := $(FP_SYNTH_DIR)/$(TOP).v
+
+fp-limit-synth: $(FP_NETLIST)
+
+$(STAMPS)/fp_limit-synth.sha: FORCE | $(FP_DESIGN)
+	@$(PYTHON) scripts/stamp.py $@ --text '$(notdir $(SYNTH_LIBS))' $(call fp_design,d["files"]) tools/synth.tcl $(SDC_FUNC)
+
+$(FP_NETLIST): $(STAMPS)/fp_limit-synth.sha | $(SYNTH_LIBS)
+	@mkdir -p $(@D)
+	rm -rf $(@D)/stages
+	SYNTH_DIR=$(@D) SYNTH_RTL='$(call fp_design,d["files"])' $(call synth,tools/synth.tcl,$(@D)/synth.log)
+	cat $(@D)/cell_counts.txt $(@D)/worst_slack.txt
+
+fp-limit-lint: $(FP_DIR)/lint/passed
+
+$(FP_DIR)/lint/passed: $(FP_DESIGN)
+	@mkdir -p $(@D)
+	printf '%s\n' 'module ICGx1_ASAP7_75t_R (input CLK, input ENA, input SE, output GCLK);' 'endmodule' > $(@D)/cells.sv
+	printf '%s\n' $(call fp_design,d["files"]) > $(@D)/files.f
+	$(call lint,$(@D)/files.f,$(@D)/cells.sv $(call fp_design,[p for m in d["macros"] for p in m["model"]]),$(@D)/lint.log)
+	touch $@
+
+# the patched bench on the patched RTL, every run of the copy's design description
+FP_BENCH_DIR := $(FP_DIR)/bench
+
+fp-limit-bench: $(FP_BENCH_DIR)/passed
+
+$(FP_BENCH_DIR)/$(BENCH_TOP): $(FP_DESIGN)
+	@mkdir -p $(@D)
+	printf '%s\n' $(call fp_design,[p for m in d["macros"] for p in m["model"]] + d["files"]) \
+		$(wildcard $(call fp_design,d["bench"]["files"])) $(BENCH_CELLS) > $(@D)/files.f
+	$(call verilate,$(BENCH_TOP),$(@D)/files.f,$(@D)/obj,$(@D)/build.log)
+	cp $(@D)/obj/$(BENCH_TOP) $@
+
+$(FP_BENCH_DIR)/passed: $(FP_BENCH_DIR)/$(BENCH_TOP)
+	$(call run_bench,$<,$(@D),$(FP_DESIGN))
+	touch $@
+
+# the logical change list, defined once on base and committed; this rebuilds it and must give the same list
+FP_CHANGES := $(FP_LIMIT)/changes.tcl
+
+.PHONY: fp-limit-changes
+fp-limit-changes: $(FP_NETLIST) | $(BUILD)/base/final.v $(BUILD)/strip/final.v
+	@mkdir -p $(FP_DIR)
+	$(PYTHON) $(FP_LIMIT)/change_list.py --resynth $(FP_NETLIST) --base $(BUILD)/base/final.v \
+		--base-def $(BUILD)/base/final.def --chains $(BUILD)/base/scan_chains.rpt --check $(BUILD)/strip/final.v \
+		--out $(FP_DIR)/changes.tcl
+	diff -u $(FP_CHANGES) $(FP_DIR)/changes.tcl
+
+# the change on the released routed database of $(REV): new final database, DEF, netlist, extraction and GDS
+FP_REV_DIR := $(FP_DIR)/$(REV)
+
+$(STAMPS)/fp_limit-$(REV)-eco.sha: FORCE
+	@mkdir -p $(@D)
+	@$(PYTHON) scripts/stamp.py $@ --text $(REV) $(FP_LIMIT)/eco.tcl $(FP_CHANGES) flow/settings.tcl flow/report.tcl \
+		$(SDC_FUNC)
+
+$(FP_REV_DIR)/final.odb $(FP_REV_DIR)/final.def $(FP_REV_DIR)/final.v $(FP_REV_DIR)/final.spef &: \
+		$(BUILD_DIR)/final.odb $(BUILD_DIR)/final.spef $(STAMPS)/fp_limit-$(REV)-eco.sha
+	@mkdir -p $(FP_REV_DIR)
+	ECO_DIR=$(FP_REV_DIR) RELEASED_DB=$(BUILD_DIR)/final.odb CHANGE_LIST=$(FP_CHANGES) FLOW_DIR=flow \
+		$(call pnr,$(FP_LIMIT)/eco.tcl,$(FP_REV_DIR)/eco.log)
+	$(call pnr_check,$(FP_REV_DIR)/eco.log)
+	cat $(FP_REV_DIR)/eco.rpt
+
+$(FP_REV_DIR)/final.gds: $(FP_REV_DIR)/final.def $(call stage_stamp,gds)
+	klayout -zz -r scripts/merge_gds.py -rd def_file=$< -rd out_file=$@ -rd top=$(TOP) \
+		-rd tech_file=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd lef_files='$(GDS_LEFS)' -rd gds_files='$(GDS_CELLS)' \
+		-rd allow_empty='$(GDS_EMPTY)' </dev/null >$(FP_REV_DIR)/gds.log 2>&1 || $(call show_log,$(FP_REV_DIR)/gds.log)
+	tail -n 2 $(FP_REV_DIR)/gds.log
+
+# the released chain report with the new registers where the change list puts them
+$(FP_REV_DIR)/scan_chains.rpt: $(BUILD_DIR)/scan_chains.rpt $(FP_CHANGES) $(FP_LIMIT)/chains.py
+	@mkdir -p $(@D)
+	$(PYTHON) $(FP_LIMIT)/chains.py --report $< --changes $(FP_CHANGES) --out $@
+
+.PHONY: fp-limit-layout fp-limit-own-checks fp-limit-own-checks-fails
+fp-limit-layout: $(FP_REV_DIR)/final.odb $(FP_REV_DIR)/final.gds $(FP_REV_DIR)/scan_chains.rpt
+
+# checks of our own on the patched RTL and on both ECO'd revisions
+FP_RTL = $(call fp_design,d["files"])
+FP_BENCH_FILES = $(wildcard $(call fp_design,d["bench"]["files"]))
+FP_POWER_DIR := $(FP_DIR)/power
+FP_POWER_CHECKS := $(FP_SRC)/tests/power/essexite_iq_power.sv
+FP_RESET_DIR := $(FP_DIR)/reset_sim
+FP_RESET_BENCH := +incdir+$(FP_SRC)/tests/common $(FP_SRC)/tests/reset/reset_x_tb.sv +period_ns=$(PERIOD_NS)
+FP_SCAN_BENCH := +incdir+$(FP_SRC)/tests/common $(FP_SRC)/tests/scan/scan_shift_tb.sv
+
+fp-limit-own-checks: $(FP_DESIGN)
+	status=0; \
+	$(MAKE) --no-print-directory -k fp-limit-changes fp-limit-power-checks fp-limit-reset-sim || status=1; \
+	for revision in base strip; do \
+		$(MAKE) --no-print-directory -k REV=$$revision fp-limit-check-floorplan fp-limit-scan-sim fp-limit-slvt \
+			fp-limit-clock-skew fp-limit-equiv || status=1; \
+	done; \
+	$(MAKE) --no-print-directory fp-limit-equiv-revisions || status=1; \
+	$(MAKE) --no-print-directory fp-limit-own-checks-fails || status=1; \
+	exit $$status
+
+fp-limit-own-checks-fails: $(FP_DESIGN)
+	status=0; \
+	$(MAKE) --no-print-directory -k fp-limit-bench-fails fp-limit-power-checks-fails fp-limit-reset-sim-fails || status=1; \
+	for revision in base strip; do \
+		$(MAKE) --no-print-directory -k REV=$$revision fp-limit-scan-sim-fails || status=1; \
+	done; \
+	$(MAKE) --no-print-directory fp-limit-equiv-revisions-fails || status=1; \
+	exit $$status
+
+.PHONY: fp-limit-bench-fails fp-limit-power-checks fp-limit-power-checks-fails fp-limit-reset-sim fp-limit-reset-sim-fails
+fp-limit-bench-fails: $(FP_BENCH_DIR)/$(BENCH_TOP)
+	$(call injected,$<,+inject_single_tag=1,$(FP_BENCH_DIR)/single_tag.log,completion tag for register,a completion tag for a single-cycle uop)
+
+fp-limit-power-checks: $(FP_POWER_DIR)/passed
+
+$(FP_POWER_DIR)/$(BENCH_TOP): $(FP_DESIGN)
+	@mkdir -p $(@D)
+	printf '%s\n' $(MACRO_MODELS) $(FP_RTL) $(FP_BENCH_FILES) $(FP_POWER_CHECKS) $(BENCH_CELLS) > $(@D)/files.f
+	$(call verilate,$(BENCH_TOP),$(@D)/files.f,$(@D)/obj,$(@D)/build.log)
+	cp $(@D)/obj/$(BENCH_TOP) $@
+
+$(FP_POWER_DIR)/passed: $(FP_POWER_DIR)/$(BENCH_TOP)
+	$(call run_bench,$<,$(@D),$(FP_DESIGN))
+	touch $@
+
+fp-limit-power-checks-fails: $(FP_POWER_DIR)/$(BENCH_TOP)
+	$(call injected,$<,+inject_pointer_read=1,$(FP_POWER_DIR)/pointer_read.log,where no wakeup lane needs it,a pointer copy read that no lane needs)
+	$(call injected,$<,+inject_gate_pulse=1,$(FP_POWER_DIR)/gate_pulse.log,where the register keeps its value,a clock gate pulse that loads nothing new)
+
+fp-limit-reset-sim: $(FP_DESIGN) $(FP_NETLIST)
+	@mkdir -p $(FP_RESET_DIR)
+	printf '%s\n' $(SEQ_MODELS) $(MACRO_MODELS) $(FP_RTL) $(FP_RESET_BENCH) > $(FP_RESET_DIR)/rtl.f
+	$(call sim,reset_x_tb,$(FP_RESET_DIR)/rtl.f,,$(FP_RESET_DIR)/rtl.log)
+	grep '^RESET' $(FP_RESET_DIR)/rtl.log
+	$(call rvt_copy,$(FP_NETLIST),$(FP_RESET_DIR)/netlist.v)
+	printf '%s\n' $(STDCELL_MODELS) $(MACRO_MODELS) $(FP_RESET_DIR)/netlist.v $(FP_RESET_BENCH) > $(FP_RESET_DIR)/netlist.f
+	$(call gate_sim,reset_x_tb,$(FP_RESET_DIR)/netlist.f,$(FP_RESET_DIR)/netlist.log)
+	grep '^RESET' $(FP_RESET_DIR)/netlist.log
+
+# the simulation must fail on a copy whose new fp_hold register has lost its reset
+fp-limit-reset-sim-fails: $(FP_DESIGN)
+	@mkdir -p $(FP_RESET_DIR)/broken
+	sed "s/fp_hold <= 1'b0;/fp_hold <= fp_hold;/" $(FP_SRC)/rtl/iq_entries.sv > $(FP_RESET_DIR)/broken/iq_entries.sv
+	! cmp -s $(FP_SRC)/rtl/iq_entries.sv $(FP_RESET_DIR)/broken/iq_entries.sv
+	printf '%s\n' $(SEQ_MODELS) $(MACRO_MODELS) $(patsubst $(FP_SRC)/rtl/iq_entries.sv,$(FP_RESET_DIR)/broken/iq_entries.sv,$(FP_RTL)) \
+		$(FP_RESET_BENCH) > $(FP_RESET_DIR)/broken/rtl.f
+	if $(call sim_run,reset_x_tb,$(FP_RESET_DIR)/broken/rtl.f,,$(FP_RESET_DIR)/broken/rtl.log); then \
+		echo "reset simulation passed without the fp_hold reset"; exit 1; fi
+	grep -E '^clk cycle|RESET FAIL' $(FP_RESET_DIR)/broken/rtl.log
+
+.PHONY: fp-limit-check-floorplan fp-limit-scan-sim fp-limit-scan-sim-fails fp-limit-slvt fp-limit-clock-skew fp-limit-equiv
+fp-limit-check-floorplan: $(FP_REV_DIR)/final.def $(FP_REV_DIR)/scan_chains.rpt
+	$(PYTHON) scripts/check_floorplan.py --def $< --scan $(FP_REV_DIR)/scan_chains.rpt
+
+fp-limit-scan-sim: $(FP_REV_DIR)/final.v $(FP_REV_DIR)/scan_chains.rpt
+	@mkdir -p $(FP_REV_DIR)/scan_sim
+	$(call rvt_copy,$<,$(FP_REV_DIR)/scan_sim/netlist.v)
+	printf '%s\n' $(STDCELL_MODELS) $(MACRO_MODELS) $(FP_REV_DIR)/scan_sim/netlist.v $(FP_SCAN_BENCH) > $(FP_REV_DIR)/scan_sim/files.f
+	$(call scan_lengths,$(FP_REV_DIR)/scan_chains.rpt) >> $(FP_REV_DIR)/scan_sim/files.f
+	$(call gate_sim,scan_shift_tb,$(FP_REV_DIR)/scan_sim/files.f,$(FP_REV_DIR)/scan_sim/sim.log)
+	grep -E '^chain|^SCAN' $(FP_REV_DIR)/scan_sim/sim.log
+
+fp-limit-scan-sim-fails: $(FP_REV_DIR)/final.v $(FP_REV_DIR)/scan_chains.rpt
+	@mkdir -p $(FP_REV_DIR)/scan_sim/swapped
+	$(PYTHON) scripts/swap_scan_inputs.py --report $(FP_REV_DIR)/scan_chains.rpt --chains 0 1 $< $(FP_REV_DIR)/scan_sim/swapped/final.v
+	$(call rvt_copy,$(FP_REV_DIR)/scan_sim/swapped/final.v,$(FP_REV_DIR)/scan_sim/swapped/netlist.v)
+	printf '%s\n' $(STDCELL_MODELS) $(MACRO_MODELS) $(FP_REV_DIR)/scan_sim/swapped/netlist.v $(FP_SCAN_BENCH) \
+		> $(FP_REV_DIR)/scan_sim/swapped/files.f
+	$(call scan_lengths,$(FP_REV_DIR)/scan_chains.rpt) >> $(FP_REV_DIR)/scan_sim/swapped/files.f
+	if $(call gate_sim_run,scan_shift_tb,$(FP_REV_DIR)/scan_sim/swapped/files.f,$(FP_REV_DIR)/scan_sim/swapped/sim.log); then \
+		echo "scan simulation passed with two chains exchanged"; exit 1; fi
+	grep -E '^chain [01]:|SCAN FAIL' $(FP_REV_DIR)/scan_sim/swapped/sim.log
+
+fp-limit-slvt: $(FP_REV_DIR)/final.v
+	$(PYTHON) scripts/vt_share.py --limit-pct $(SLVT_LIMIT_PCT) $<
+
+fp-limit-clock-skew: $(FP_REV_DIR)/final.odb $(FP_REV_DIR)/final.spef
+	for corner in slow fast; do \
+		BUILD_DIR=$(FP_REV_DIR) SKEW_CORNER=$$corner $(call pnr,scripts/clock_skew.tcl,$(FP_REV_DIR)/clock_skew_$$corner.log); \
+	done
+	head -n 9 $(FP_REV_DIR)/final_clock_skew_slow.rpt $(FP_REV_DIR)/final_clock_skew_fast.rpt
+
+fp-limit-equiv: $(FP_REV_DIR)/final.v $(FP_NETLIST) | $(SYNTH_LIBS)
+	@mkdir -p $(FP_REV_DIR)/equiv
+	$(call equiv,$<,$(FP_REV_DIR)/equiv/job,$(FP_REV_DIR)/equiv/equiv.log,$(FP_SYNTH_DIR),$(FP_RTL))
+	tail -n 3 $(FP_REV_DIR)/equiv/equiv.log
+
+# the two ECO'd netlists, register by register with the scan chains live, and once with two chains exchanged
+FP_REVISIONS_DIR := $(FP_DIR)/equiv_revisions
+.PHONY: fp-limit-equiv-revisions fp-limit-equiv-revisions-fails
+
+fp-limit-equiv-revisions: $(FP_DIR)/base/final.v $(FP_DIR)/strip/final.v | $(SYNTH_LIBS)
+	$(call equiv_netlists,$(FP_DIR)/base/final.v,$(FP_DIR)/strip/final.v,$(FP_REVISIONS_DIR),$(FP_REVISIONS_DIR).log) \
+		|| { tail -n 20 $(FP_REVISIONS_DIR).log; exit 1; }
+	grep -E 'golden:|candidate:|accepted' $(FP_REVISIONS_DIR).log
+
+fp-limit-equiv-revisions-fails: $(FP_DIR)/base/final.v $(FP_DIR)/strip/final.v $(FP_DIR)/strip/scan_chains.rpt | $(SYNTH_LIBS)
+	@mkdir -p $(FP_REVISIONS_DIR)_swapped
+	$(PYTHON) scripts/swap_scan_inputs.py --report $(FP_DIR)/strip/scan_chains.rpt --chains 0 1 $(FP_DIR)/strip/final.v \
+		$(FP_REVISIONS_DIR)_swapped/strip.v
+	if $(call equiv_netlists,$(FP_DIR)/base/final.v,$(FP_REVISIONS_DIR)_swapped/strip.v,$(FP_REVISIONS_DIR)_swapped/job,$(FP_REVISIONS_DIR)_swapped.log); \
+		then echo "the revisions were proved equal with two chains of strip exchanged"; exit 1; fi
+	tail -n 4 $(FP_REVISIONS_DIR)_swapped.log
