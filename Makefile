@@ -354,7 +354,7 @@ slvt-fails:
 	! $(PYTHON) scripts/vt_share.py --limit-pct $(SLVT_LIMIT_PCT) tests/cases/slvt_over_limit.v
 
 # continuous integration
-CI_STEPS := ci-signoff ci-mutants ci-place ci-placed ci-equiv ci-early ci-floorplan
+CI_STEPS := ci-signoff ci-mutants ci-fp-limit ci-place ci-placed ci-equiv ci-early ci-floorplan
 CI_DIR := $(BUILD)/ci
 .PHONY: $(CI_STEPS)
 
@@ -376,6 +376,10 @@ ci-signoff:
 # mutants need only the sources, so they run ahead of the layout and keep a report of their own
 ci-mutants:
 	signoff run $(SIGNOFF_CONFIG) --only mutants --out $(CI_DIR)/mutants -j $(THREADS)
+
+# release 1.1: the patch applies, the patched RTL passes lint, and the patched bench passes every run
+ci-fp-limit: fp-limit-lint fp-limit-bench
+	signoff run signoff/$(TOP)_fp_limit.toml --only lock,design --out $(CI_DIR)/fp_limit -j $(THREADS)
 
 ci-place: $(GLOBAL_PLACED_DEF)
 

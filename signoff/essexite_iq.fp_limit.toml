@@ -1,6 +1,7 @@
 # release 1.1: the patched bench's runs and the unread inputs once mode bit 3 is stored
 
-# the pointer-read and clock-gate checks of the patched copy, as a second bench of the same runs
+# the pointer-read and clock-gate checks of the patched copy, as a second bench of the same runs; it adds the
+# saturation of FPHOLD, which takes 131,070 cycles at least and stays out of the runs that the netlists repeat
 [[extra_bench]]
 top = "essexite_iq_tb"
 files = ["build/fp_limit/src/tb/*.sv", "build/fp_limit/src/tests/power/essexite_iq_power.sv"]
@@ -12,10 +13,11 @@ plusargs = ["+test=workload +seed=1",
   "+test=rows",
   "+test=pending_bank",
   "+test=dead_load",
-  "+test=reset_core",
-  "+test=reset_reg",
-  "+test=modes +seed=3",
-  "+test=regport"]
+  "+test=resets",
+  "+test=mode_limit +seed=3",
+  "+test=regport",
+  "+test=fp_limit +seed=4",
+  "+test=fphold_saturation +seed=6"]
 
 [[allow]]
 what = "unread_input"

@@ -121,6 +121,14 @@ class ChangeList:
             return self.copied[net]
         if net in self.ports:
             reference = f"[port_net {tcl(net)} {tcl(anchor)}]"
+            if not self.base_loads.get(net):
+                # an input that the released netlist leaves unread gets a buffer of its own at the pin
+                name = self.new_name()
+                self.emit(f"add_cell {name} BUFx2_ASAP7_75t_R")
+                self.emit(f"add_net {name}_y")
+                self.emit(f"hook {name} A {reference}")
+                self.emit(f"hook {name} Y {name}_y")
+                reference = f"{name}_y"
             self.copied[net] = reference
             return reference
         if net not in self.driver:

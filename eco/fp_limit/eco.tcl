@@ -135,6 +135,9 @@ proc port_net {port anchor_name} {
     set bterm [$block findBTerm [db_name $port]]
   }
   set anchor [[find_inst $anchor_name] getLocation]
+  if {[$bterm getNet] eq "NULL"} {
+    $bterm connect [odb::dbNet_create $block [$bterm getName]]
+  }
   set best [$bterm getNet]
   set best_distance 1e12
   set queue [list [$bterm getNet]]
@@ -254,6 +257,12 @@ proc place_near {inst} {
       lassign [$neighbour getLocation] x y
       incr sum_x $x
       incr sum_y $y
+      incr count
+    }
+    foreach bterm [$net getBTerms] {
+      set box [$bterm getBBox]
+      incr sum_x [$box xMin]
+      incr sum_y [$box yMin]
       incr count
     }
   }
