@@ -273,6 +273,9 @@ def main():
         clock = resynth[0][name][1]["CLK"]
         if clock in changes.icg_nets:
             lines.append(f"hook {tcl(name)} CLK {changes.icg_nets[clock]}")
+        elif name == hold_flop:
+            # fp_hold starts the port-3 pick path, so it takes the earliest clock leaf of the picker's area
+            lines.append(f"hook {tcl(name)} CLK [early_clock_net {tcl(anchor)} 15]")
         else:
             lines.append(f"hook {tcl(name)} CLK [pin_net {tcl(anchor)} CLK]")
         lines.append(f"hook {tcl(name)} SE [pin_net {tcl(anchor)} SE]")

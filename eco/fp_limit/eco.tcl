@@ -162,6 +162,32 @@ proc port_net {port anchor_name} {
   return [$best getName]
 }
 
+# the clock leaf, among the registers within radius um of the anchor, that arrives earliest at the slow corner
+proc early_clock_net {anchor_name radius} {
+  set block [ord::get_db_block]
+  lassign [[find_inst $anchor_name] getLocation] anchor_x anchor_y
+  set reach [ord::microns_to_dbu $radius]
+  set best ""
+  set best_arrival 1e9
+  foreach inst [$block getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]]} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    if {abs($x - $anchor_x) > $reach || abs($y - $anchor_y) > $reach} {
+      continue
+    }
+    set clock [[$inst findITerm CLK] getNet]
+    set arrival [get_property [get_pins "[$inst getName]/CLK"] arrival_max_rise]
+    if {$arrival < $best_arrival} {
+      set best_arrival $arrival
+      set best [$clock getName]
+    }
+  }
+  puts "eco: clock leaf $best for a new register near $anchor_name, [format %.1f $best_arrival] ps"
+  return $best
+}
+
 # a new scan register goes right before a released one, or before the output buffer of a chain's port
 proc chain_before {name following pin} {
   set block [ord::get_db_block]

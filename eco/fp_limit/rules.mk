@@ -111,12 +111,13 @@ FP_BENCH_FILES = $(wildcard $(call fp_design,d["bench"]["files"]))
 FP_POWER_DIR := $(FP_DIR)/power
 FP_POWER_CHECKS := $(FP_SRC)/tests/power/essexite_iq_power.sv
 FP_RESET_DIR := $(FP_DIR)/reset_sim
-FP_RESET_BENCH := +incdir+$(FP_SRC)/tests/common $(FP_SRC)/tests/reset/reset_x_tb.sv +period_ns=$(PERIOD_NS)
+FP_RESET_BENCH = +incdir+$(FP_SRC)/tests/common $(FP_SRC)/tests/reset/reset_x_tb.sv +period_ns=$(PERIOD_NS)
 FP_SCAN_BENCH := +incdir+$(FP_SRC)/tests/common $(FP_SRC)/tests/scan/scan_shift_tb.sv
 
 fp-limit-own-checks: $(FP_DESIGN)
 	status=0; \
-	$(MAKE) --no-print-directory -k fp-limit-changes fp-limit-power-checks fp-limit-reset-sim || status=1; \
+	$(MAKE) --no-print-directory -k fp-limit-changes fp-limit-bench fp-limit-saturation fp-limit-power-checks \
+		fp-limit-reset-sim || status=1; \
 	for revision in base strip; do \
 		$(MAKE) --no-print-directory -k REV=$$revision fp-limit-check-floorplan fp-limit-scan-sim fp-limit-slvt \
 			fp-limit-clock-skew fp-limit-equiv || status=1; \
@@ -133,6 +134,14 @@ fp-limit-own-checks-fails: $(FP_DESIGN)
 	done; \
 	$(MAKE) --no-print-directory fp-limit-equiv-revisions-fails || status=1; \
 	exit $$status
+
+# FPHOLD saturation, which takes too long for the runs that every netlist and mutant repeats
+.PHONY: fp-limit-saturation
+fp-limit-saturation: $(FP_BENCH_DIR)/$(BENCH_TOP)
+	timeout 300 $< +test=fphold_saturation +seed=6 +period_ns=$(PERIOD_NS) </dev/null >$(FP_BENCH_DIR)/saturation.log 2>&1 \
+		|| $(call show_log,$(FP_BENCH_DIR)/saturation.log)
+	test "$$(grep -v '^- ' $(FP_BENCH_DIR)/saturation.log | tail -n 1)" = "BENCH PASS"
+	grep '^FIGURE fphold_saturated' $(FP_BENCH_DIR)/saturation.log
 
 .PHONY: fp-limit-bench-fails fp-limit-power-checks fp-limit-power-checks-fails fp-limit-reset-sim fp-limit-reset-sim-fails
 fp-limit-bench-fails: $(FP_BENCH_DIR)/$(BENCH_TOP)
@@ -164,15 +173,18 @@ fp-limit-reset-sim: $(FP_DESIGN) $(FP_NETLIST)
 	$(call gate_sim,reset_x_tb,$(FP_RESET_DIR)/netlist.f,$(FP_RESET_DIR)/netlist.log)
 	grep '^RESET' $(FP_RESET_DIR)/netlist.log
 
-# the simulation must fail on a copy whose new fp_hold register has lost its reset
+# the simulation must fail on a copy whose new MODE bit 3 has lost its reset
+FP_RESET_BROKEN := $(FP_SRC)/rtl/iq_regport_core.sv
+
 fp-limit-reset-sim-fails: $(FP_DESIGN)
 	@mkdir -p $(FP_RESET_DIR)/broken
-	sed "s/fp_hold <= 1'b0;/fp_hold <= fp_hold;/" $(FP_SRC)/rtl/iq_entries.sv > $(FP_RESET_DIR)/broken/iq_entries.sv
-	! cmp -s $(FP_SRC)/rtl/iq_entries.sv $(FP_RESET_DIR)/broken/iq_entries.sv
-	printf '%s\n' $(SEQ_MODELS) $(MACRO_MODELS) $(patsubst $(FP_SRC)/rtl/iq_entries.sv,$(FP_RESET_DIR)/broken/iq_entries.sv,$(FP_RTL)) \
+	sed "s/mode <= 4'b0001;/mode <= {mode[3], 3'b001};/" $(FP_RESET_BROKEN) > $(FP_RESET_DIR)/broken/$(notdir $(FP_RESET_BROKEN))
+	! cmp -s $(FP_RESET_BROKEN) $(FP_RESET_DIR)/broken/$(notdir $(FP_RESET_BROKEN))
+	printf '%s\n' $(SEQ_MODELS) $(MACRO_MODELS) \
+		$(patsubst $(FP_RESET_BROKEN),$(FP_RESET_DIR)/broken/$(notdir $(FP_RESET_BROKEN)),$(FP_RTL)) \
 		$(FP_RESET_BENCH) > $(FP_RESET_DIR)/broken/rtl.f
 	if $(call sim_run,reset_x_tb,$(FP_RESET_DIR)/broken/rtl.f,,$(FP_RESET_DIR)/broken/rtl.log); then \
-		echo "reset simulation passed without the fp_hold reset"; exit 1; fi
+		echo "reset simulation passed without the reset of MODE bit 3"; exit 1; fi
 	grep -E '^clk cycle|RESET FAIL' $(FP_RESET_DIR)/broken/rtl.log
 
 .PHONY: fp-limit-check-floorplan fp-limit-scan-sim fp-limit-scan-sim-fails fp-limit-slvt fp-limit-clock-skew fp-limit-equiv
