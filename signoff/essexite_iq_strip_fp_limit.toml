@@ -6,9 +6,10 @@ synth = "build/fp_limit/synth/essexite_iq.v"
 def = "build/fp_limit/strip/final.def"
 gds = "build/fp_limit/strip/final.gds"
 
-# own targets of the ECO, derived in the record of the run: no released cell moved or resized, no more repair
-# cells than the change list's 309, at most the 60 released gates of the old read multiplexer and request
-# fan-out removed, and at most two rerouted nets for each added cell
+# own targets of the ECO, derived in the record of the run: no released cell moved or resized, at most 750
+# cells added (the change list's 309, and a repair cell for each of its 309 output nets, 72 masked picker pins
+# and 20 scan and clock pins, rounded up), at most the 60 released gates of the old read multiplexer and
+# request fan-out removed, and at most two rerouted nets for each added cell
 [[goal]]
 figure = "cells_moved"
 max = 0
@@ -19,7 +20,7 @@ max = 0
 
 [[goal]]
 figure = "cells_added"
-max = 618
+max = 750
 
 [[goal]]
 figure = "cells_removed"
@@ -27,16 +28,16 @@ max = 60
 
 [[goal]]
 figure = "nets_rerouted"
-max = 1236
+max = 1500
 
 [frozen]
 start = "build/strip/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 reason = "release 1.1 is an ECO on the released routed database of strip: no released cell moves, and ports, pins and outline stay; the exceptions are the released gates that the change leaves without loads, and the new registers and clock gate that join the clock tree"
-# the new registers and clock gate, added to the clock tree at its leaves, and the gates of
+# the new registers, clock gate and its two leaf buffers, added to the clock tree at its leaves, and the gates of
 # the register port's old read multiplexer and the buffers of the picker's old request fan-out, which the change
 # leaves without loads and removes
-except = ["u_entries.fp_hold$_SDFF_PP0_", "u_regport.held_wdata[3]$_DFFE_PP_",
+except = ["fp_limit_eco_clkbuf_*", "u_entries.fp_hold$_SDFF_PP0_", "u_regport.held_wdata[3]$_DFFE_PP_",
   "u_regport.u_core.mode[3]$_SDFFE_PP0P_", "u_regport.u_core.u_fphold.*", "_102434_", "_102435_", "_102437_",
   "_102438_", "_102439_", "_102440_", "_102441_", "_102442_", "_102443_", "_102444_", "_102445_", "_102446_",
   "_102447_", "_102448_", "_102449_", "_102450_", "_085248_", "_085251_", "_085253_", "_085254_", "_085256_",

@@ -257,6 +257,7 @@ def main():
         lines.append(f"add_net {tcl(name + '_qn')}")
         lines.append(f"hook {tcl(name)} QN {tcl(name + '_qn')}")
         changes.copied[resynth[0][name][1]["QN"]] = tcl(name + "_qn")
+    # a new clock gate drives its registers through two leaf buffers, as the tree builder gave the released ones
     for name in new_icgs:
         anchor = anchor_of(name)
         lines.append(f"add_cell {tcl(name)} {resynth[0][name][0]}")
@@ -264,7 +265,24 @@ def main():
         lines.append(f"hook {tcl(name)} GCLK {tcl(name + '_gclk')}")
         lines.append(f"hook {tcl(name)} CLK [pin_net {tcl(anchor)} CLK]")
         lines.append(f"hook {tcl(name)} SE [pin_net {tcl(anchor)} SE]")
-        changes.icg_nets[resynth[0][name][1]["GCLK"]] = tcl(name + "_gclk")
+        leaves = []
+        for leaf in range(2):
+            buffer = f"{PREFIX}_clkbuf_{len(changes.icg_nets) * 2 + leaf}"
+            lines.append(f"add_cell {buffer} BUFx4_ASAP7_75t_L")
+            lines.append(f"add_net {buffer}_y")
+            lines.append(f"hook {buffer} A {tcl(name + '_gclk')}")
+            lines.append(f"hook {buffer} Y {buffer}_y")
+            leaves.append(f"{buffer}_y")
+        changes.icg_nets[resynth[0][name][1]["GCLK"]] = leaves
+
+    # fp_hold drives the mask and the FPHOLD event through one buffer beside it
+    drive = changes.new_name()
+    lines.append(f"add_cell {drive} BUFx12f_ASAP7_75t_R")
+    lines.append(f"add_net {drive}_y")
+    lines.append(f"hook {drive} A {tcl(hold_flop + '_qn')}")
+    lines.append(f"hook {drive} Y {drive}_y")
+    lines.append(f"place_beside {drive} {tcl(hold_anchor)}")
+    changes.copied[resynth[0][hold_flop][1]["QN"]] = f"{drive}_y"
 
     lines.append("")
     lines.append("# clocks and scan enables of the new registers")
@@ -272,10 +290,14 @@ def main():
         anchor = anchor_of(name)
         clock = resynth[0][name][1]["CLK"]
         if clock in changes.icg_nets:
-            lines.append(f"hook {tcl(name)} CLK {changes.icg_nets[clock]}")
+            sinks = sorted((flop for flop in new_flops if resynth[0][flop][1]["CLK"] == clock),
+                           key=lambda flop: [int(part) if part.isdigit() else part for part in re.split(r"(\d+)", flop)])
+            leaves = changes.icg_nets[clock]
+            leaf = leaves[sinks.index(name) * len(leaves) // len(sinks)]
+            lines.append(f"hook {tcl(name)} CLK {leaf}")
         elif name == hold_flop:
             # fp_hold starts the port-3 pick path, so it takes the earliest clock leaf of the picker's area
-            lines.append(f"hook {tcl(name)} CLK [early_clock_net {tcl(anchor)} 15]")
+            lines.append(f"hook {tcl(name)} CLK [early_clock_net {tcl(anchor)} 40]")
         else:
             lines.append(f"hook {tcl(name)} CLK [pin_net {tcl(anchor)} CLK]")
         lines.append(f"hook {tcl(name)} SE [pin_net {tcl(anchor)} SE]")
@@ -310,15 +332,12 @@ def main():
     lines.append(f"hook {load} B {mode_true}_y")
     lines.append(f"hook {load} Y {load}_y")
     lines.append(f"hook {tcl(hold_flop)} D {load}_y")
+    lines.append(f"place_beside {tcl(hold_flop)} {tcl(hold_anchor)}")
+    lines.append(f"place_beside {load} {tcl(hold_anchor)}")
 
     lines.append("")
     lines.append("# port-3 request mask: the entry's valid, inverted off the pick path, gated by fp_hold's own output")
     masked = 0
-    drive = changes.new_name()
-    lines.append(f"add_cell {drive} BUFx12f_ASAP7_75t_R")
-    lines.append(f"add_net {drive}_y")
-    lines.append(f"hook {drive} A {tcl(hold_flop + '_qn')}")
-    lines.append(f"hook {drive} Y {drive}_y")
     for entry in range(32):
         flop = f"u_entries.on_port[{entry * 4 + 3}]$_SDFF_PP0_"
         pins = picker_pins(base, flop)

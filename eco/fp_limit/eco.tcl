@@ -210,6 +210,11 @@ proc chain_before {name following pin} {
   [[find_inst $name] findITerm SI] connect $feed
 }
 
+# a new cell that must start beside a released one, and not at the centre of what it connects to
+proc place_beside {name anchor_name} {
+  set ::beside([db_name $name]) [find_inst $anchor_name]
+}
+
 set added {}
 source $::env(CHANGE_LIST)
 puts "eco: [llength $added] cells added by the change list"
@@ -300,12 +305,28 @@ proc place_near {inst} {
 }
 for {set pass 0} {$pass < 4} {incr pass} {
   foreach inst $added {
-    place_near $inst
+    if {[info exists beside([$inst getName])]} {
+      $inst setLocation {*}[$beside([$inst getName]) getLocation]
+      $inst setPlacementStatus PLACED
+    } else {
+      place_near $inst
+    }
   }
 }
 foreach inst $added {
   if {![$inst isPlaced]} {
     error "no place found for [$inst getName]"
+  }
+}
+
+# the new clock gate's output and its leaf buffers' outputs are clock nets, as the tree builder's are
+foreach inst $added {
+  if {[regexp {^ICG} [[$inst getMaster] getName]] || [string match *clkbuf* [$inst getName]]} {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        [$iterm getNet] setSigType CLOCK
+      }
+    }
   }
 }
 

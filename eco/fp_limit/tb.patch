@@ -466,7 +466,7 @@ diff -ruN a/tb/essexite_iq_tb.sv b/tb/essexite_iq_tb.sv
        wait_cycles(20);
      end
    endtask
-@@ -3313,6 +3603,326 @@
+@@ -3313,6 +3603,378 @@
      generate_on = 0;
    endtask
  
@@ -698,6 +698,57 @@ diff -ruN a/tb/essexite_iq_tb.sv b/tb/essexite_iq_tb.sv
 +    mode_write(32'h1);
 +  endtask
 +
++  // Every entry in turn holds the only ready FP/SIMD uop of a held cycle. Two FP/SIMD uops wake on one tag and
++  // the older issues, so the younger is held. The younger takes the entry above the older one's, behind uops
++  // that wait on loads. Entry 0 is reached by a ready load/store uop that keeps it while the older uop is
++  // placed in entry 1.
++  task automatic fphold_entries();
++    logic [31:0] value;
++    int hold [$];
++    int wake;
++    int ahead;
++    int younger;
++    int behind;
++    int held;
++    reg_write(4, 32'h0);
++    held = stat_fp_held;
++    for (int e = 0; e < 32; e++) begin
++      // four readers a load, which keeps the uops that wait out of relink pauses
++      hold.delete();
++      for (int k = 0; k < (e + 2) / 4; k++) begin
++        hold.push_back(script_add(LS, 0, ALLOCATE, -1, NONE, 0, NONE, 0, 300, k == 0));
++      end
++      wake = script_add(LS, 0, ALLOCATE, -1, NONE, 0, NONE, 0, 300, hold.size() == 0);
++      wait_issued(wake, 100);
++      wait_cycles(4);
++      for (int k = 0; k < e - 1; k++) begin
++        void'(script_add(k % 2 ? LS : ALU, 0, NONE, 0, SCRIPTED, hold[k / 4], NONE, 0, 1, k == 0));
++      end
++      if (e == 0) begin
++        ahead = script_add(LS, 0, NONE, 0, NONE, 0, NONE, 0, 1, 1);
++        void'(script_add(FP, 0, NONE, 0, SCRIPTED, wake, NONE, 0, 1, 0));
++        younger = script_add(FP, 0, NONE, 0, SCRIPTED, wake, NONE, 0, 1, 1);
++        script_at[younger] = FOREVER;
++        behind = script_add(LS, 0, NONE, 0, NONE, 0, NONE, 0, 1, 0);
++        wait_issued(ahead, 100);
++        script_at[younger] = cycle + 3;
++      end else begin
++        void'(script_add(FP, 0, NONE, 0, SCRIPTED, wake, NONE, 0, 1, 1));
++        younger = script_add(FP, 0, NONE, 0, SCRIPTED, wake, NONE, 0, 1, 0);
++        behind = younger;
++      end
++      wait_presented(behind, 200);
++      retime_tag(script_uop[wake], cycle + 4);
++      foreach (hold[k]) retime_tag(script_uop[hold[k]], cycle + 10);
++      drain(400);
++    end
++    if (stat_fp_held - held != 32) begin
++      fail($sformatf("bench: %0d held cycles in the entry rounds, 32 expected", stat_fp_held - held));
++    end
++    fphold_read_exact(value);
++    if (value !== 32'd32) fail($sformatf("FPHOLD read %0d after one held cycle in each entry, expected 32", value));
++  endtask
++
 +  // FPHOLD: exact counts, freeze, clearing writes beside events, and saturation
 +  task automatic test_fphold();
 +    logic [31:0] value;
@@ -721,6 +772,7 @@ diff -ruN a/tb/essexite_iq_tb.sv b/tb/essexite_iq_tb.sv
 +    mode_write(32'h9);
 +    fp_bursts(4);
 +    fphold_read_exact(value);
++    fphold_entries();
 +    mode_write(32'h1);
 +  endtask
 +
@@ -793,7 +845,7 @@ diff -ruN a/tb/essexite_iq_tb.sv b/tb/essexite_iq_tb.sv
  
    // run
    initial begin
-@@ -3344,6 +3954,18 @@
+@@ -3344,6 +4006,18 @@
      chain_sure_links = 0;
      reg_access_longest = 0;
      reg_ack_seen_cycle = 0;
@@ -812,7 +864,7 @@ diff -ruN a/tb/essexite_iq_tb.sv b/tb/essexite_iq_tb.sv
      reg_raise_cycle = 0;
      reg_reset_low_prev = 1;
      reg_ack_prev = 1'b0;
-@@ -3393,6 +4015,10 @@
+@@ -3393,6 +4067,10 @@
        reset_low[c] = 0;
        credit_zero_expected[c] = 0;
        holdback_at[c] = 0;
@@ -823,7 +875,7 @@ diff -ruN a/tb/essexite_iq_tb.sv b/tb/essexite_iq_tb.sv
      end
      reset_low[0] = 1;
      if (!$value$plusargs("test=%s", test)) test = "workload";
-@@ -3406,9 +4032,9 @@
+@@ -3406,9 +4084,9 @@
      power_up();
      case (test)
        "workload": test_workload();
@@ -836,7 +888,7 @@ diff -ruN a/tb/essexite_iq_tb.sv b/tb/essexite_iq_tb.sv
        "flush": test_flush();
        "cam_full": test_cam_full();
        "skid": test_skid();
-@@ -3417,6 +4043,22 @@
+@@ -3417,6 +4095,22 @@
        "reset_core": test_reset_core();
        "reset_reg": test_reset_reg();
        "modes": test_modes();
@@ -859,7 +911,7 @@ diff -ruN a/tb/essexite_iq_tb.sv b/tb/essexite_iq_tb.sv
        default: fail($sformatf("unknown test %s", test));
      endcase
      drain(4000);
-@@ -3425,8 +4067,8 @@
+@@ -3425,8 +4119,8 @@
    end
  
    initial begin
