@@ -7,7 +7,7 @@ def = "build/fp_limit/strip/final.def"
 gds = "build/fp_limit/strip/final.gds"
 
 # own targets of the ECO, derived in the record of the run: no released cell moved or resized, at most 750
-# cells added (the change list's 309, and a repair cell for each of its 309 output nets, 72 masked picker pins
+# cells added (the change list's 311, and a repair cell for each of its 311 output nets, 72 masked picker pins
 # and 20 scan and clock pins, rounded up), at most the 60 released gates of the old read multiplexer and
 # request fan-out removed, and at most two rerouted nets for each added cell
 [[goal]]
