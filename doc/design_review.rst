@@ -235,3 +235,59 @@ named by their plusarg, and the other entries are records kept in runs/.
      - ``test=flush``, whose rounds move the lane's row read from three cycles before to two after X, with e
        the first entry that D1b takes after the recovery and a walk of one or two cycles. The run reports the
        rounds per offset, the aligned ones being those with the row read in X.
+
+Release 1.1
+===========
+
+Rows E1 to E4 come from the same review of the release 1.1 change, the FP/SIMD issue limit made as an ECO on
+the released databases (Essexite-IQ specification, section Release 1.1). Every fix is part of that section. No
+run that covers these rows has been made yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - Software writes 0x9 to MODE. The ``reg_clk`` side holds only ``reg_wdata[2:0]``, the core's
+       ``held_wdata`` has three bits, and ``reg_wdata[3]`` drives nothing in the routed databases, so bit 3 is
+       never stored and the limit stays off. The missing flop is a new ``reg_clk`` sink and crossing bit.
+       Stitched into a ``clk`` segment or last on chain 7, it makes an unchecked shift path from ``reg_clk`` to
+       ``clk`` or breaks the static crossing to ``scan_out``.
+     - serious
+     - The ECO adds ``held_wdata[3]`` on ``reg_clk``, stitched into chain 7's ``reg_clk`` tail before the last
+       ``read_data`` flop. New ``clk`` flops never stand behind the lockup latch, and ``reg_wdata[3]`` leaves
+       the list of unread inputs.
+     - A register-port round that writes and reads MODE bit 3 on both ECO'd netlists, the scan shift
+       simulation through all eight chains, and the crossings check of both ECO configurations. Not yet run.
+   * - E2
+     - The mask ``mode[3]`` AND ``iss_valid[3]`` comes from the register-port core on the west edge and from
+       the port-3 issue register under its south pin, 130 to 150 um from the port-3 picker, and fans into 32
+       requests on a pick path as deep as the wakeup loop. It arrives about 100 ps late against +30 to +39 ps
+       of released slack, and no released cell may move.
+     - serious
+     - One new flop beside the picker loads ``mode[3]`` AND the picker's port-3 grant that survives the flush
+       kill. Bit 3 takes effect two cycles after the write is made in the core.
+     - The port-3 pick slack at SS before and after the ECO, in its run record, and setup at SS in the
+       sign-off of both ECO configurations. Not yet run.
+   * - E3
+     - With bit 3 set, a single-cycle producer granted in G wakes an FP/SIMD consumer at the end of G+2. Port 3
+       granted another uop in G+2, so the consumer is granted in G+4, against the three-cycle bound, which the
+       specification did not exempt.
+     - serious
+     - Uop timing (Essexite-IQ interface) gains a cause of delay, port 3 issuing in the pick cycle while bit 3
+       is set, and neither latency bound holds for port 3 while bit 3 is set.
+     - Latency assertions of the testbench that name the exception, in a run that sets bit 3 in mid-traffic.
+       Not yet run.
+   * - E4
+     - Separate ECOs on ``base`` and ``strip`` place and stitch the new flops by location, so a flop can follow
+       a different predecessor in its chain or a tool-made name can differ, and the proof of the two revisions
+       register by register with the scan chains live fails.
+     - serious
+     - The logical change is one fixed list of cells, names, connections and chain positions, defined on
+       ``base`` and applied to both databases. Only placement, sizing, buffering and routing differ.
+     - Equivalence of the two ECO'd netlists register by register with the scan chains live. Not yet run.

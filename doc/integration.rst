@@ -6,9 +6,11 @@ Essexite-IQ integration notes
 queue entries and sixteen ``fakeregfile_32x46`` macros that hold the successor-pointer table. Rename and the
 integer datapath meet it on the south edge, the load-store unit on the north edge, and the clocks, resets,
 register port, flush and scan ports enter on the west edge. The port-level behaviour is defined in Essexite-IQ
-interface and the micro-architecture in Essexite-IQ specification. Every figure below comes from run r07, the
-sign-off of both revisions from one clean checkout, unless another run is named. The release run r09 rebuilt
-both layouts bit for bit and repeated every one of its sign-off figures.
+interface and the micro-architecture in Essexite-IQ specification. Release 1.1 adds the FP/SIMD issue limit, made
+as an ECO on both released databases (section Release 1.1). Figures of release 1.0 come from run r07, the
+sign-off of both revisions from one clean checkout, unless another run is named, and the release run r09
+rebuilt both layouts bit for bit and repeated every one of its sign-off figures. Figures of release 1.1 come
+from its release run r11.
 
 Revisions
 =========
@@ -38,6 +40,32 @@ The die area limit of the specification is 33,100 um2. The ``strip`` core has 42
 rounded to the nearest row, for 47 % instead of 42 %. The placed utilization counts the placed cells and macros
 against the core (the floorplan check), and the final one counts cells, taps and macros after the clock tree and
 the repairs (the flow's final report).
+
+Release 1.1
+===========
+
+Release 1.1 adds the FP/SIMD issue limit, MODE bit 3, and its counter FPHOLD at register address 4 (Essexite-IQ
+interface, sections Uop timing, Issue ports and order, Register map and Colliding requests). Both revisions
+ship with it. It was made as an ECO on each revision's released routed database, so the outline, the ports,
+every pin and the pin order are those of release 1.0 to the nanometre, no released cell has moved, and the
+abstract LEF is byte for byte that of release 1.0.
+
+For the core, release 1.1 changes the following.
+
+* MODE bit 3 resets to 0 and limits port 3 when set: ``iss_valid[3]`` is then never 1 in two consecutive
+  cycles. It takes effect two cycles after the write is made in the core, one cycle later than bits 0 to 2,
+  which the handshake's window already allows. While it is set, neither latency bound holds for port 3.
+  Writes to MODE bits 31:4 are ignored, so ``reg_wdata[3]`` is now read, with the same 4 ns budget as the
+  other register-port inputs.
+* FPHOLD at address 4 counts the cycles in which the limit held a ready FP/SIMD uop back, like the other
+  counters. Address 4 read 0 in release 1.0.
+* A clearing write of any counter drops the events of the cycle before it and of its own cycle. This is the
+  behaviour of the released counters, which Essexite-IQ interface now states. It gave the events of the write's
+  own cycle as counted until the release 1.1 testbench showed otherwise.
+* The scan chains gain 20 flops, so the lengths and the polarity of six chains change (section Scan).
+* The views are built anew from the ECO'd databases. The LEF is unchanged. The SDC of each mode differs from
+  release 1.0 only in the reference register of the port budgets, the register whose clock arrival is nearest
+  the mean, which the 21 new clock sinks move. The Liberty models, the netlists, the SPEF and the GDS are new.
 
 Outline and pins
 ================
@@ -204,25 +232,31 @@ Every flop of the block is a scan flop, and the layout of ``base`` stitched them
 after global placement. ``scan_in[n]`` feeds chain n and ``scan_out[n]`` leaves it. ``scan_en`` at 1 shifts
 every chain and opens every clock gate, and both clocks then run as one 10 ns clock in phase. The scan flops
 (``SDFH``) have only an inverted output, and each drives the next stage from it. A chain inverts its data once
-for every flop, and a bit therefore leaves chains 0 and 1 as it entered and leaves chains 2 to 7 inverted.
+for every flop, so a bit leaves a chain of an even length as it entered and one of an odd length inverted.
 
-=====  ======  =================================================================  =============
-Chain  Flops   Clock of the flops                                                 At ``scan_out``
-=====  ======  =================================================================  =============
-0      1,180   ``clk``                                                            as shifted in
-1      1,180   ``clk``                                                            as shifted in
-2      1,179   ``clk``                                                            inverted
-3      1,179   ``clk``                                                            inverted
-4      1,179   ``clk``                                                            inverted
-5      1,179   ``clk``                                                            inverted
-6      1,179   ``clk``                                                            inverted
-7      1,179   1,150 on ``clk``, then a lockup latch, then 29 on ``reg_clk``      inverted
-=====  ======  =================================================================  =============
+Release 1.1 adds 20 flops to the chains at the places that its change list gives (Essexite-IQ specification,
+section Release 1.1), so the lengths and the polarity at ``scan_out`` of six chains change, and the test
+patterns of release 1.0 do not apply to it.
 
-The lengths add up to the 9,434 flops of the block. The lockup latch (``scan_lockup_7``) is open while ``clk`` is
-low, so the last ``clk`` bit reaches the ``reg_clk`` flops half a cycle late, which covers the skew between the
-two clock trees in shift. ``scan_out[7]`` leaves from the last ``reg_clk`` flop of chain 7 and is timed against
-``reg_clk``. No chain ends on the first stage of a synchroniser.
+=====  ===========  ===========  ===============================================  ========================
+Chain  Flops, 1.0   Flops, 1.1   Clock of the flops, release 1.1                  At ``scan_out``, 1.0/1.1
+=====  ===========  ===========  ===============================================  ========================
+0      1,180        1,182        ``clk``                                          as shifted in, both
+1      1,180        1,182        ``clk``                                          as shifted in, both
+2      1,179        1,182        ``clk``                                          inverted/as shifted in
+3      1,179        1,182        ``clk``                                          inverted/as shifted in
+4      1,179        1,182        ``clk``                                          inverted/as shifted in
+5      1,179        1,182        ``clk``                                          inverted/as shifted in
+6      1,179        1,181        ``clk``                                          inverted, both
+7      1,179        1,181        1,151 on ``clk``, then a lockup latch, then 30   inverted, both
+                                 on ``reg_clk``
+=====  ===========  ===========  ===============================================  ========================
+
+The lengths add up to the 9,434 flops of release 1.0 and the 9,454 of release 1.1. The lockup latch
+(``scan_lockup_7``) is open while ``clk`` is low, so the last ``clk`` bit reaches the ``reg_clk`` flops half a
+cycle late, which covers the skew between the two clock trees in shift. ``scan_out[7]`` leaves from the last
+``reg_clk`` flop of chain 7 and is timed against ``reg_clk``. No chain ends on the first stage of a
+synchroniser.
 
 ``strip`` keeps the chains of ``base`` exactly. Its chain report is identical to that of ``base``, and the
 equivalence checker proved the final netlists of the two revisions equal register by register with the scan

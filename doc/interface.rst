@@ -5,8 +5,11 @@ Essexite-IQ interface
 ``essexite_iq`` is the issue queue of the efficiency core. Rename presents up to four uops a cycle on the
 dispatch slots, the block holds each uop until both of its sources are ready, and it issues up to four uops a
 cycle on four ports: ALU 0, ALU 1, load/store and FP/SIMD. The execution units return completion tags, the
-reorder buffer sends flushes, and a register port on its own clock holds the mode bits and three event
+reorder buffer sends flushes, and a register port on its own clock holds the mode bits and four event
 counters. The micro-architecture is described in Essexite-IQ specification.
+
+This is the interface of release 1.1. Release 1.0 has neither the FP/SIMD issue limit (MODE bit 3) nor its
+counter FPHOLD, and section Register map gives what it shows in their place.
 
 Conventions
 ===========
@@ -194,11 +197,13 @@ picks the uop in that cycle unless one of the following holds:
 * one of the uop's sources found no free CAM entry and waits in the relink buffer,
 * the pickers hold back single-cycle uops (ALU ports only) because a completion tag has waited for its wakeup
   for more than 32 cycles,
+* MODE bit 3 is set and ``iss_valid[3]`` is 1 in that cycle, so the FP/SIMD issue limit stops the pick of
+  port 3 (FP/SIMD uops only, see Issue ports and order),
 * the wakeup of one of its producers was delayed because more than four wakeups, or more than two in one
   pointer bank (register bits 2:0), met in one cycle.
 
 Otherwise a single-cycle producer and its consumer are picked three cycles apart, and a uop that arrives ready
-is on its port in A+4.
+is on its port in A+4. While MODE bit 3 is set, neither of these two bounds holds for port 3.
 
 Wakeups delayed by contention are bounded. Every completion tag is performed within 200 cycles of its arrival,
 and within one cycle when no contention exists. A tag whose register is presented again as a destination before
@@ -218,6 +223,10 @@ selects how ALU uops are steered.
 
 Each port issues at most one uop a cycle, the oldest in program order among its uops whose two sources are
 ready. Every uop is issued exactly once unless a flush removes it.
+
+Bit 3 of MODE is the FP/SIMD issue limit. While it is set, port 3 picks nothing in a cycle in which
+``iss_valid[3]`` is 1, so ``iss_valid[3]`` is never 1 in two consecutive cycles. The oldest ready FP/SIMD uop
+then waits in its entry, keeps its age and is issued in a later cycle. The other ports are not affected.
 
 Completions
 ===========
@@ -306,32 +315,43 @@ Register map
 Address  Name        Access              Reset         Fields
 =======  ==========  ==================  ============  ==================================================
 0        MODE        read, write         0x00000001    bit 0 pointer wakeup enable, bit 1 ALU steering,
-                                                       bit 2 counter freeze, bits 31:3 read 0
+                                                       bit 2 counter freeze, bit 3 FP/SIMD issue limit,
+                                                       bits 31:4 read 0
 1        OVERFLOW    read, write clears  0x00000000    bits 15:0 sources written to the relink buffer
 2        CONFLICT    read, write clears  0x00000000    bits 15:0 sources that took a CAM entry
 3        STALL       read, write clears  0x00000000    bits 15:0 cycles in which the dispatch queue held a
                                                        group and D1 took none
-4 to 15  none        read 0, write                     no register
+4        FPHOLD      read, write clears  0x00000000    bits 15:0 cycles in which the FP/SIMD issue limit
+                                                       kept port 3 from picking a ready uop
+5 to 15  none        read 0, write                     no register
                      ignored
 =======  ==========  ==================  ============  ==================================================
 
-Writes to bits 31:3 of MODE are ignored. Counter bits 31:16 read 0. A write of any value to a counter clears it.
+Writes to bits 31:4 of MODE are ignored. Counter bits 31:16 read 0. A write of any value to a counter clears it.
 The counters saturate at 0xFFFF.
 
 A source is counted in OVERFLOW once, in the cycle it is written into the relink buffer, and in CONFLICT in
 the cycle it takes a CAM entry, from a new group or from the relink buffer. A source takes a CAM entry when its
 producer's pointer row is full, when the pointer bank's write port went to another row, or when pointer
-wakeup is disabled. STALL counts up to one a cycle, the other two up to eight.
+wakeup is disabled. FPHOLD counts a cycle in which bit 3 stops the pick of port 3 (section Issue ports and
+order) while at least one FP/SIMD uop has both sources ready. A uop that a flush of the previous cycle removes
+still counts in that cycle, since it can still be picked (section Flush). STALL and FPHOLD count up to one a
+cycle, the other two up to eight.
+
+In release 1.0 MODE bit 3 is not stored. It reads 0, a write to it is ignored and port 3 is never limited.
+Address 4 reads 0 and ignores writes, as addresses 5 to 15 do.
 
 Counter events are registered and added to their counters one cycle later. A clearing write wins over the
-addition in its own cycle, so it drops the events of the cycle before the write, and the events of its own
-cycle are counted after the clear.
+addition in its own cycle and also discards the events registered in that cycle, so the events of the cycle
+before the write and of the cycle of the write are lost. Events from the cycle after the write are counted.
 
-MODE takes effect in the core in the cycle after the write is made. Groups written into entries after
-``reg_ack`` rises use the new value, those written before the request was raised use the old one, and those in
-between use either. Clearing bit 0 makes every waiting source take a CAM entry or the relink buffer instead of
-a pointer. Function is unchanged and only the timing of wakeups changes. Setting bit 2 holds all three counters
-at their value, and a clearing write still clears a frozen counter.
+Bits 0 to 2 of MODE take effect in the core in the cycle after the write is made. Bit 3 takes effect two
+cycles after the write, one cycle later than the others, and acts on the picks of port 3 from that cycle on.
+Groups written into entries and port-3 picks made after ``reg_ack`` rises use the new value, those made before
+the request was raised use the old one, and those in between use either. Clearing bit 0 makes every waiting
+source take a CAM entry or the relink buffer instead of a pointer. Function is unchanged and only the timing of
+wakeups changes. Setting bit 2 holds all four counters at their value, and a clearing write still clears a
+frozen counter.
 
 Colliding requests
 ==================
@@ -388,8 +408,17 @@ The table gives the outcome wherever two requests can meet on one address or res
    * - A register-port reset with a register access
      - As in Register-port reset.
    * - A clearing write with a counter event in the cycle before it
-     - The clear wins and the event is lost. An event in the cycle of the write is counted after the clear.
-   * - A MODE write with a dispatch group
+     - The clear wins and the event is lost. An event in the cycle of the write is lost as well.
+   * - A clearing write of FPHOLD with an FPHOLD event in the cycle before it or in its own cycle
+     - As for the other counters, the clear wins and both events are lost.
+   * - An FPHOLD event with a MODE write that sets or clears bit 2
+     - Bit 2 acts on the events from the cycle after the write, as for the other counters. An event in the
+       cycle of a write that sets bit 2 is still counted, and one in the cycle of a write that clears it is not.
+   * - An FPHOLD event while FPHOLD is 0xFFFF
+     - FPHOLD stays at 0xFFFF, as the other counters do, until a clearing write or a core reset.
+   * - A flush in F with a uop issued on port 3 in F+1 while MODE bit 3 is set
+     - The uop counts as an issue although the execution units discard it, so port 3 picks nothing in F+1.
+   * - A MODE write with a dispatch group or a port-3 pick
      - The order is free. See Register map.
    * - Two completion tags for one register
      - They never meet, since a register has at most one completion outstanding.

@@ -437,10 +437,11 @@ registers. The read data, the address and the write data cross as held buses, ea
 synchronized signal that qualifies it arrives. When the synchronized request falls, the core side lowers its
 acknowledge.
 
-The core side holds MODE and the three counters. The counters take their events from D1: sources written into
-the relink buffer, sources that took a CAM entry, and cycles in which the dispatch queue held a group that D1
-did not take. The events are registered and added in the next cycle. A clearing write wins over the addition in
-its own cycle, so it drops the events of the cycle before it.
+The core side holds MODE and the counters. The three counters of release 1.0 take their events from D1:
+sources written into the relink buffer, sources that took a CAM entry, and cycles in which the dispatch queue
+held a group that D1 did not take. The events are registered and added in the next cycle. A clearing write wins
+over the addition in its own cycle and also discards the events registered in that cycle, so it drops the events
+of the cycle before it and of its own cycle. Release 1.1 adds a fourth counter (section Release 1.1).
 
 Latency
 =======
@@ -464,6 +465,8 @@ Each exception to these figures has one cause.
   beyond the three cycles.
 * A completion tag that loses its lane to contention waits as a pending register, within the bound derived
   under Pending completions.
+* While MODE bit 3 is set, port 3 grants nothing in the cycle after a grant that reached its issue register
+  (section Release 1.1), and neither latency bound holds for port 3.
 
 Single-cycle lanes do not wait. There are at most two in a cycle, they have the first claim on the lanes, and
 the two copies of a bank let both read one bank.
@@ -499,11 +502,12 @@ issuing throughout.
 Mode changes
 ------------
 
-A write to MODE takes effect in the core in the cycle after the write is made. Clearing the pointer wakeup enable
-makes each linking source take a CAM entry or the relink buffer. Pointers already in the rows are still
-performed, and fill counts stay valid, which allows the bit to be set again at any time. Changing the steering
-policy applies to the groups that D1b takes from then on. The alternation does not advance while the slot policy
-is selected. The counter freeze stops counting and leaves clearing writes working.
+A write to MODE takes effect in the core in the cycle after the write is made, but for bit 3, which takes
+effect a cycle later (section Release 1.1). Clearing the pointer wakeup enable makes each linking source take a
+CAM entry or the relink buffer. Pointers already in the rows are still performed, and fill counts stay valid,
+which allows the bit to be set again at any time. Changing the steering policy applies to the groups that D1b
+takes from then on. The alternation does not advance while the slot policy is selected. The counter freeze
+stops counting and leaves clearing writes working.
 
 Clocking, scan and clock gating
 ===============================
@@ -573,7 +577,7 @@ tall at 42% utilization, counting standard cells, taps and macros.
 =========================================  ===============================================
 Quantity                                   Value
 =========================================  ===============================================
-Synthesized cells (``ENTRIES`` = 32)       77,510, of which 9,434 flops
+Synthesized cells (``ENTRIES`` = 32)       77,965 and 16 macros, 9,434 flops (run r09)
 Placed standard-cell area                  11,770 um2, with scan flops and repair buffers
 Clock tree and hold buffers                about 1.5%, to about 11,900 um2
 Macro area (16 x 6.08 x 16.8 um)           1,634 um2
@@ -629,19 +633,34 @@ Size
 
 The table gives the cell counts that the plan expected at 40 entries. The first synthesis at 40 entries gave
 about 94,000 cells against these 50,000, a count recorded in runs/. ENTRIES is therefore 32, the smallest size
-accepted, and it is the default of ``essexite_iq``.
+accepted, and it is the default of ``essexite_iq``. The measured count of each unit at 32 entries stands beside
+the plan's figure as the corrected size.
 
-==============================  =================
-Unit                            Cells
-==============================  =================
-Payload                         about 14,300
-Scoreboard and its read ports   about 13,000
-Wakeup and decode               about 7,000
-Dispatch                        about 5,500
-Age matrix and pickers          about 4,500
-Other units                     about 5,700
-Total                           about 50,000
-==============================  =================
+==============================  =====================  =====================
+Unit                            Planned (40 entries)   Measured (32 entries)
+==============================  =====================  =====================
+Payload                         about 14,300           11,661
+Scoreboard and its read ports   about 13,000           15,259
+Wakeup and decode               about 7,000            18,198
+Dispatch                        about 5,500            13,436
+Age matrix and pickers          about 4,500            5,216
+Other units                     about 5,700            18,450
+Total                           about 50,000           82,220
+==============================  =====================  =====================
+
+The measured counts come from a synthesis of the release 1.0 RTL at ``ENTRIES`` = 32 with the libraries,
+constraints and settings of ``make synth``, but with every module kept and no optimization across module
+borders, so that each cell belongs to one unit. A cell is counted under the instance of the top level that
+holds it, and the macros are left out. Wakeup and decode is ``u_wakeup`` whole: the pending completions
+(7,976), the tag CAM (2,543), the lane choice (1,518) and the rest of the unit (6,161). Dispatch is
+``u_dispatch``, with the link logic (5,530) and the dispatch queue (3,856) as its largest parts. The age matrix
+has 3,045 cells and the four pickers 2,171. Other units are the entry state (11,211), the flush compare and
+walk (5,998), the issue registers (588), the register port (458) and 195 cells at the top level.
+
+Kept borders cost 4,255 cells, 5.5% over the 77,965 of the release netlist (section Floorplan), so each unit
+is somewhat smaller there. The same synthesis with optimization across the borders gives the release
+netlist's count of every cell type, but leaves 15,607 cells at the top level outside every unit, so it gives no
+count by unit. This synthesis is not a step of the flow.
 
 The hold buffers come on top in layout. Of the 104 inputs of each macro, the 22 mask and data bits of the
 unused field are constant, which leaves about 1,300 switching inputs for the 16 macros and 2,600 to 3,900 hold
@@ -749,3 +768,132 @@ needs, a copy that a lane needs and does not read, and a gate pulse in a cycle i
 their value. The lane choice is rebuilt from the pins. Where hold-back or a lane tag killed in P leaves its order
 open, any candidate of a bank may read, and a missing read is not reported. The pins show every load of an issue
 register, but those of a payload entry, a skid position or a counter only while the block holds no uop.
+
+Release 1.1: FP/SIMD issue limit
+================================
+
+Release 1.1 adds the FP/SIMD issue limit, MODE bit 3, and its counter FPHOLD at register address 4. What they
+do at the ports is specified in Essexite-IQ interface (sections Uop timing, Issue ports and order, Register
+map). Release 1.0 is frozen. Its RTL and scripts stay as they are and make rebuilds both of its routed
+databases. The RTL change is a patch under ``eco/fp_limit/`` that make applies to a copy of the sources, and the
+change reaches each revision's released routed database as an ECO.
+
+Function
+--------
+
+The ``mode`` register grows to four bits, and MODE still resets to 0x00000001, so the limit is off after a core
+reset. A new flop in the entries, ``fp_hold``, loads ``mode[3]`` AND the port-3 grant that survives the flush
+kill, which is the grant that reaches the issue register. In the next cycle it masks every request of the
+port-3 picker, as ``hold_single`` masks the single-cycle requests of the ALU pickers. Port 3 therefore grants
+nothing in the cycle after a grant that reached its issue register, and a uop on ``iss_*`` in F+1 that the
+execution units discard still counts as an issue.
+
+A write of bit 3 made in the core in cycle W sets ``mode[3]`` from W+1 and ``fp_hold`` from the end of W+1, so
+it acts on the picks of W+2, a cycle later than the other bits. The handshake already allows this. The core's
+acknowledge rises at the end of W and passes a two-flop synchronizer on ``reg_clk``, so ``reg_ack`` rises at
+least one 10 ns period later, more than nine core cycles after the write.
+
+FPHOLD is a fourth ``iq_regport_counter``, like STALL: 16 bits, saturating, with its event registered and
+added a cycle later, cleared by any write to it, frozen by bit 2 and cleared by ``rst_n``. Its event is
+``fp_hold`` while at least one port-3 request stands before the mask. The ``reg_clk`` side holds
+``reg_wdata[3:0]`` in ``held_wdata``, which had three bits in release 1.0, so ``reg_wdata[3]`` leaves the list
+of unread inputs. Writes to bits 31:4 of MODE are ignored.
+
+While bit 3 is set, neither latency bound holds for port 3. The throughput goals (section Verification) are
+measured with bit 3 clear.
+
+Placement of the new cells
+--------------------------
+
+The mask could have been taken as ``mode[3]`` AND ``iss_valid[3]``. Those come from the register-port core on
+the west edge and from the port-3 issue register under its south pin, 130 to 150 um from the port-3 picker,
+and the mask fans into 32 requests on a pick path as deep as the wakeup loop. By the estimate of the design
+review (row E2) it would arrive about 100 ps late against the +30 to +39 ps of released slack, and no released
+cell may move to shorten the path. ``fp_hold`` is
+therefore placed beside the port-3 picker and loads from the picker's own grant. The requests then see a local
+flop and one gate, and the long wire from ``mode[3]`` ends at the flop's input, a cycle away from the pick.
+
+``mode[3]`` and the FPHOLD counter with its clock gate are placed with the other registers in the register-port
+core, and ``held_wdata[3]`` with the other held bits of the ``reg_clk`` side. Every new cell goes into free
+sites near the logic that it joins, and no released cell is moved.
+
+Logical change list
+-------------------
+
+The logical change is defined once, on ``base``, as a fixed list of cells, instance names, connections and
+chain positions, and the same list is applied to the released routed databases of both revisions. The two
+ECO'd netlists therefore stay equal, and only placement, sizing, buffering and routing differ between them.
+The list holds these registers and the clock gate, together with the gates that load, mask, count, decode
+address 4 and return its read data. Instance names are those that synthesis gives the patched RTL, which the
+scan swap keeps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 44 14 20
+
+   * - Cell
+     - Instance
+     - Clock
+     - Chain position
+   * - Write data bit 3, held
+     - ``u_regport.held_wdata[3]$_DFFE_PP_``
+     - ``reg_clk``
+     - chain 7, 1,156, after ``held_wdata[2]``
+   * - MODE bit 3
+     - ``u_regport.u_core.mode[3]$_SDFFE_PP0P_``
+     - ``clk``
+     - chain 4, 608, after ``mode[2]``
+   * - Limit flop
+     - ``u_entries.fp_hold$_SDFF_PP0_``
+     - ``clk``
+     - chain 1, 245, after ``on_port[71]`` (entry 17, port 3)
+   * - FPHOLD count, 16 flops
+     - ``u_regport.u_core.u_fphold.count[0]$_SDFF_PP0_`` to ``count[15]$_SDFF_PP0_``
+     - ``clk``, behind the gate below
+     - chain 0, 1 and 2 (bits 8, 9); chain 1, 4 (bit 7); chain 2, 1 to 3 (bits 4 to 6); chain 3, 590 to 592
+       (bits 1 to 3); chain 4, 579 (bit 0, after ``u_stall.count[0]``) and 591 (bit 10, after
+       ``u_stall.count[10]``); chain 5, 1,179 to 1,181 (bits 11 to 13); chain 6, 1,179 and 1,180 (bits 14,
+       15)
+   * - FPHOLD event register
+     - ``u_regport.u_core.u_fphold.pending$_SDFF_PP0_``
+     - ``clk``
+     - chain 7, 1,145, in its ``clk`` part
+   * - FPHOLD clock gate (``ICGx1_ASAP7_75t_R``)
+     - ``u_regport.u_core.u_fphold.u_gate.u_icg``
+     - ``clk``
+     - none
+
+Positions count from 0 at ``scan_in`` and are those after the change. Each new ``clk`` flop follows the
+released ``clk`` flop nearest the register it sits beside, in a chain that still has room, so the 19 new
+``clk`` flops take ``clk`` positions and none stands behind chain 7's lockup latch. ``held_wdata[3]`` goes
+into chain 7's ``reg_clk`` tail, right after ``held_wdata[2]`` and before the last ``read_data`` flop, so that
+no shift path from ``reg_clk`` to ``clk`` is created and chain 7 still ends on ``u_regport.read_data``. The
+chains hold 9,454 flops after the change and stay within one flop of each other, six of 1,182 flops and two
+of 1,181.
+
+Beside these registers the list holds the gates of their data cones, which ``eco/fp_limit/change_list.py``
+copies from the synthesis of the patched RTL down to register outputs and input ports (the new registers,
+the clock gate's enable and the 16 ``read_data`` registers of the core, whose multiplexer gains address 4), an
+input buffer for ``reg_wdata[3]``, ``fp_hold``'s load gate on the issue register's own next state of port 3,
+and the mask. The mask takes the 72 pins of the released picker that read an entry's port-3 valid flop as a
+request, found by their fan-out, and feeds them from one gate for each entry and polarity, driven by
+``fp_hold`` through one buffer, which also feeds the FPHOLD event. The new clock gate drives its 16 flops
+through two leaf buffers, as the tree builder gave the released counters. The list has 311 cells, and the
+released gates that it leaves without loads are removed.
+
+ECO and sign-off
+----------------
+
+In each revision the ECO reads the released routed database, adds the cells of the list in free sites, stitches
+them into the chains, repairs only what the change touches, routes incrementally, fills, and writes a new final
+database and GDS. The port-3 pick slack at SS is recorded before and after the ECO.
+
+Each ECO'd revision has its own sign-off configuration, ``essexite_iq_fp_limit`` and
+``essexite_iq_strip_fp_limit``, with the same locked limits. Its frozen table starts from that revision's
+released routed database: ports, pins, pin order, outline and placement are kept, and whatever the change must
+add or remove is listed with its reason. Its own targets are that no released cell moves and that every added
+cell and rerouted net is counted. Equivalence compares each ECO'd netlist with the resynthesized patched RTL and
+with the patched RTL, and the two ECO'd netlists are proved equal register by register with the scan chains
+live, as in release 1.0. The configurations of release 1.0 stay and still pass on the 1.0 databases.
+
+None of these runs, nor the testbench runs of bit 3 and FPHOLD, has been made yet (Design review, rows E1 to E4).
