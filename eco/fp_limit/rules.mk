@@ -240,3 +240,16 @@ fp-limit-equiv-revisions-fails: $(FP_DIR)/base/final.v $(FP_DIR)/strip/final.v $
 	if $(call equiv_netlists,$(FP_DIR)/base/final.v,$(FP_REVISIONS_DIR)_swapped/strip.v,$(FP_REVISIONS_DIR)_swapped/job,$(FP_REVISIONS_DIR)_swapped.log); \
 		then echo "the revisions were proved equal with two chains of strip exchanged"; exit 1; fi
 	tail -n 4 $(FP_REVISIONS_DIR)_swapped.log
+
+# picture of the ECO'd layout: the change list's cells in red and the repair cells in orange over the released
+# cells; kept in runs/
+FP_PICTURE_LEFS := $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	$(PLATFORM_DIR)/lef/fakeregfile_32x46.lef
+
+.PHONY: fp-limit-picture
+fp-limit-picture: runs/eco_$(REV).png
+
+runs/eco_$(REV).png: $(FP_REV_DIR)/final.def $(BUILD_DIR)/final.def $(FP_CHANGES) $(FP_LIMIT)/picture.py
+	klayout -zz -r $(FP_LIMIT)/picture.py -rd def_file=$< -rd released_def=$(BUILD_DIR)/final.def \
+		-rd changes=$(FP_CHANGES) -rd lef_files='$(FP_PICTURE_LEFS)' -rd out_file=$@ \
+		</dev/null >$(FP_REV_DIR)/picture.log 2>&1 || $(call show_log,$(FP_REV_DIR)/picture.log)
