@@ -48,7 +48,9 @@ Release 1.1 adds the FP/SIMD issue limit, MODE bit 3, and its counter FPHOLD at 
 interface, sections Uop timing, Issue ports and order, Register map and Colliding requests). Both revisions
 ship with it. It was made as an ECO on each revision's released routed database, so the outline, the ports,
 every pin and the pin order are those of release 1.0 to the nanometre, no released cell has moved, and the
-abstract LEF is byte for byte that of release 1.0.
+abstract LEF is byte for byte that of release 1.0. Its release run r11 passed every check of the sign-off
+command but two: the recorded figures lacked the four of the constraint audit, and strip rerouted more nets
+than the ECO's own target allows. Release 1.1 is therefore not signed off yet.
 
 For the core, release 1.1 changes the following.
 
@@ -187,14 +189,18 @@ and at 1 in the shift mode, in which every clock gate is open. In run r07 the si
 slack at SS, TT or FF in either mode. The table gives its worst figures. Slacks of paths that touch the pointer
 table macros are estimates, because the macro's timing view is typical only.
 
-===================================  ============  ============
-Result, run r07                      ``base``      ``strip``
-===================================  ============  ============
-Worst setup slack, func, SS          +38.5 ps      +29.9 ps
-Worst hold slack, both modes, FF     +15.5 ps      +16.5 ps
+===================================  ============  ============  ============  ============
+Result                               ``base``      ``strip``     ``base``      ``strip``
+                                     1.0, r07      1.0, r07      1.1, r11      1.1, r11
+===================================  ============  ============  ============  ============
+Worst setup slack, func, SS          +38.5 ps      +29.9 ps      +29.0 ps      +30.0 ps
+Worst hold slack, both modes, FF     +15.5 ps      +16.5 ps      +15.5 ps      +16.5 ps
 Worst output setup slack, func, SS   +177.2 ps     +156.5 ps
 Worst output hold slack, func, FF    +59.0 ps      +56.6 ps
-===================================  ============  ============
+===================================  ============  ============  ============  ============
+
+In release 1.1 the worst setup path of ``base`` runs from ``fp_hold`` through the port-3 mask and picker into
+the port-3 issue register, and in ``strip`` that path has +30.2 ps.
 
 At SS the clock reached the 3,567 ``clk`` registers that meet ports at a mean of 381.0 ps in ``base`` and
 411.9 ps in ``strip``, every one within 17.9 ps and 13.7 ps of that mean, against the sign-off limit of 53.3 ps.

@@ -101,5 +101,8 @@ resynthesized netlist and with the RTL, structure, crossings, slack, constraints
 port buffers and the clock slew that the fixes above answer. The views built from the slack runs' extraction
 passed their check (10 items on each revision), with the LEF byte for byte that of release 1.0.
 
+The configurations of release 1.0, whose extra bench and unread inputs moved into a file of their own, passed
+lock, structure, crossings and (strip) frozen on the rebuilt 1.0 databases.
+
 Not run in this record: a whole sign-off run of either ECO'd revision, DRC, LVS, IR drop, and the constraint
 audit after the leaf buffers were added. Run r11 makes them.

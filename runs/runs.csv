@@ -11,3 +11,9 @@ r08,release-base,771d961,signoff-release,0.0385,0.0,0.0155,0,0,12126.7
 r08,release-strip,771d961,signoff-release,0.0299,0.0,0.0165,0,0,12148.6
 r09,release-base,bfdbe7d,signoff-release,0.0385,0.0,0.0155,0,0,12126.7
 r09,release-strip,bfdbe7d,signoff-release,0.0299,0.0,0.0165,0,0,12148.6
+r10,eco-base,3921ff7,eco,0.0128,0.0,0.0161,0,0,12184.0
+r10,eco-strip,3921ff7,eco,0.0164,0.0,0.0169,0,0,12220.8
+r10,record-base,3921ff7,signoff-record,0.0290,0.0,0.0155,0,0,12184.0
+r10,record-strip,3921ff7,signoff-record,0.0300,0.0,0.0165,0,0,12220.8
+r11,release-base,582dbfd,signoff-release,0.0290,0.0,0.0155,0,0,12184.0
+r11,release-strip,582dbfd,signoff-release,0.0300,0.0,0.0165,0,0,12220.8
