@@ -17,3 +17,5 @@ r10,record-base,3921ff7,signoff-record,0.0290,0.0,0.0155,0,0,12184.0
 r10,record-strip,3921ff7,signoff-record,0.0300,0.0,0.0165,0,0,12220.8
 r11,release-base,582dbfd,signoff-release,0.0290,0.0,0.0155,0,0,12184.0
 r11,release-strip,582dbfd,signoff-release,0.0300,0.0,0.0165,0,0,12220.8
+r12,audit-record-base,e22ba73,signoff-record,,,,,,
+r12,audit-record-strip,e22ba73,signoff-record,,,,,,
