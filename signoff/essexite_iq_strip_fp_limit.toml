@@ -9,7 +9,9 @@ gds = "build/fp_limit/strip/final.gds"
 # own targets of the ECO, derived in the record of the run: no released cell moved or resized, at most 750
 # cells added (the change list's 311, and a repair cell for each of its 311 output nets, 72 masked picker pins
 # and 20 scan and clock pins, rounded up), at most the 60 released gates of the old read multiplexer and
-# request fan-out removed, and at most two rerouted nets for each added cell
+# request fan-out removed, and at most three rerouted nets for each added cell: two whose pins change (the
+# cell's own output and the net that it joins or splits) and one routed neighbour that the router rips up
+# where the cell takes a free site
 [[goal]]
 figure = "cells_moved"
 max = 0
@@ -28,7 +30,7 @@ max = 60
 
 [[goal]]
 figure = "nets_rerouted"
-max = 1500
+max = 2250
 
 [frozen]
 start = "build/strip/final.def"
