@@ -253,3 +253,13 @@ runs/eco_$(REV).png: $(FP_REV_DIR)/final.def $(BUILD_DIR)/final.def $(FP_CHANGES
 	klayout -zz -r $(FP_LIMIT)/picture.py -rd def_file=$< -rd released_def=$(BUILD_DIR)/final.def \
 		-rd changes=$(FP_CHANGES) -rd lef_files='$(FP_PICTURE_LEFS)' -rd out_file=$@ \
 		</dev/null >$(FP_REV_DIR)/picture.log 2>&1 || $(call show_log,$(FP_REV_DIR)/picture.log)
+
+# nets that the ECO rerouted, split into those with changed pins and routed neighbours, with each neighbour's
+# distance from the nearest added cell; the basis of the nets_rerouted target
+.PHONY: fp-limit-reroutes
+fp-limit-reroutes: $(FP_REV_DIR)/reroutes.tsv
+
+$(FP_REV_DIR)/reroutes.tsv: $(FP_REV_DIR)/final.def $(BUILD_DIR)/final.def $(FP_LIMIT)/reroute_survey.py
+	$(PYTHON) $(FP_LIMIT)/reroute_survey.py --start $(BUILD_DIR)/final.def --final $< >$@.tmp
+	mv $@.tmp $@
+	cat $@
