@@ -87,7 +87,8 @@ Checks of our own and the views
 -------------------------------
 
 Every check of our own passed on both ECO'd revisions and failed on its bad input. Their lines are kept in
-``runs/r11/own_checks_and_views.log``:
+``runs/r11/own_checks_and_views.log``, and the equivalence checker's verdicts in
+``tools/logs/r11-equivalence.txt``:
 
 * the change list rebuilt from base equals ``eco/fp_limit/changes.tcl``;
 * the twelve bench runs of the patched copy, FPHOLD saturation after 180,759 cycles, and the pointer-read and

@@ -19,3 +19,5 @@ r11,release-base,582dbfd,signoff-release,0.0290,0.0,0.0155,0,0,12184.0
 r11,release-strip,582dbfd,signoff-release,0.0300,0.0,0.0165,0,0,12220.8
 r12,audit-record-base,e22ba73,signoff-record,,,,,,
 r12,audit-record-strip,e22ba73,signoff-record,,,,,,
+r13,release-base,5cc4140,signoff-release,0.0290,0.0,0.0155,0,0,12184.0
+r13,release-strip,5cc4140,signoff-release,0.0300,0.0,0.0165,0,0,12220.8
