@@ -241,7 +241,8 @@ Release 1.1
 
 Rows E1 to E4 come from the same review of the release 1.1 change, the FP/SIMD issue limit made as an ECO on
 the released databases (Essexite-IQ specification, section Release 1.1). Every fix is part of that section. The
-rows are covered by the runs named below, run r10 while the change was made and run r11, the release run.
+rows are covered by the runs named below: run r10 while the change was made, run r11, the first release run,
+and run r13, the release run that signed release 1.1 off.
 
 .. list-table::
    :header-rows: 1
@@ -264,7 +265,7 @@ rows are covered by the runs named below, run r10 while the change was made and 
        the list of unread inputs.
      - ``test=fp_limit`` writes 0x9, 0xF and values with bits 31:4 set to MODE and reads them back, and runs in
        the gate-level simulation of both ECO'd netlists; the scan shift simulation through all eight chains of
-       both (``make fp-limit-scan-sim``); the crossings check of both ECO configurations. Passed in run r11.
+       both (``make fp-limit-scan-sim``); the crossings check of both ECO configurations. Passed in runs r11 and r13.
    * - E2
      - The mask ``mode[3]`` AND ``iss_valid[3]`` comes from the register-port core on the west edge and from
        the port-3 issue register under its south pin, 130 to 150 um from the port-3 picker, and fans into 32
@@ -273,8 +274,8 @@ rows are covered by the runs named below, run r10 while the change was made and 
      - serious
      - One new flop beside the picker loads ``mode[3]`` AND the picker's port-3 grant that survives the flush
        kill. Bit 3 takes effect two cycles after the write is made in the core.
-     - The port-3 pick slack at SS before and after the ECO in runs r10 and r11, and setup at SS in the
-       sign-off of both ECO configurations (run r11).
+     - The port-3 pick slack at SS before and after the ECO in runs r10, r11 and r13, and setup at SS in the
+       sign-off of both ECO configurations (runs r11 and r13).
    * - E3
      - With bit 3 set, a single-cycle producer granted in G wakes an FP/SIMD consumer at the end of G+2. Port 3
        granted another uop in G+2, so the consumer is granted in G+4, against the three-cycle bound, which the
@@ -283,7 +284,7 @@ rows are covered by the runs named below, run r10 while the change was made and 
      - Uop timing (Essexite-IQ interface) gains a cause of delay, port 3 issuing in the pick cycle while bit 3
        is set, and neither latency bound holds for port 3 while bit 3 is set.
      - The latency assertions of the testbench name the exception, and ``test=fp_limit`` sets and clears bit 3
-       ten times in mid-traffic with flushes. Passed in runs r10 and r11.
+       ten times in mid-traffic with flushes. Passed in runs r10, r11 and r13.
    * - E4
      - Separate ECOs on ``base`` and ``strip`` place and stitch the new flops by location, so a flop can follow
        a different predecessor in its chain or a tool-made name can differ, and the proof of the two revisions
@@ -292,5 +293,5 @@ rows are covered by the runs named below, run r10 while the change was made and 
      - The logical change is one fixed list of cells, names, connections and chain positions, defined on
        ``base`` and applied to both databases. Only placement, sizing, buffering and routing differ.
      - Equivalence of the two ECO'd netlists register by register with the scan chains live (``make
-       fp-limit-equiv-revisions``), which fails with two chains of strip exchanged. Passed in runs r10 and
-       r11.
+       fp-limit-equiv-revisions``), which fails with two chains of strip exchanged. Passed in runs r10, r11
+       and r13.

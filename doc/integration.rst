@@ -10,7 +10,7 @@ interface and the micro-architecture in Essexite-IQ specification. Release 1.1 a
 as an ECO on both released databases (section Release 1.1). Figures of release 1.0 come from run r07, the
 sign-off of both revisions from one clean checkout, unless another run is named, and the release run r09
 rebuilt both layouts bit for bit and repeated every one of its sign-off figures. Figures of release 1.1 come
-from its release run r11.
+from its release run r13.
 
 Revisions
 =========
@@ -48,9 +48,8 @@ Release 1.1 adds the FP/SIMD issue limit, MODE bit 3, and its counter FPHOLD at 
 interface, sections Uop timing, Issue ports and order, Register map and Colliding requests). Both revisions
 ship with it. It was made as an ECO on each revision's released routed database, so the outline, the ports,
 every pin and the pin order are those of release 1.0 to the nanometre, no released cell has moved, and the
-abstract LEF is byte for byte that of release 1.0. Its release run r11 passed every check of the sign-off
-command but two: the recorded figures lacked the four of the constraint audit, and strip rerouted more nets
-than the ECO's own target allows. Release 1.1 is therefore not signed off yet.
+abstract LEF is byte for byte that of release 1.0. Its release run r13 ended in SIGNOFF PASS for both
+revisions, and release 1.1 is tagged ``v1.1``.
 
 For the core, release 1.1 changes the following.
 
@@ -191,7 +190,7 @@ table macros are estimates, because the macro's timing view is typical only.
 
 ===================================  ============  ============  ============  ============
 Result                               ``base``      ``strip``     ``base``      ``strip``
-                                     1.0, r07      1.0, r07      1.1, r11      1.1, r11
+                                     1.0, r07      1.0, r07      1.1, r13      1.1, r13
 ===================================  ============  ============  ============  ============
 Worst setup slack, func, SS          +38.5 ps      +29.9 ps      +29.0 ps      +30.0 ps
 Worst hold slack, both modes, FF     +15.5 ps      +16.5 ps      +15.5 ps      +16.5 ps
