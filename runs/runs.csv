@@ -21,3 +21,5 @@ r12,audit-record-base,e22ba73,signoff-record,,,,,,
 r12,audit-record-strip,e22ba73,signoff-record,,,,,,
 r13,release-base,5cc4140,signoff-release,0.0290,0.0,0.0155,0,0,12184.0
 r13,release-strip,5cc4140,signoff-release,0.0300,0.0,0.0165,0,0,12220.8
+r14,release-1.0-base,5cc4140,signoff-release,0.0385,0.0,0.0155,0,0,12126.7
+r14,release-1.0-strip,5cc4140,signoff-release,0.0299,0.0,0.0165,0,0,12148.6
