@@ -12,6 +12,8 @@ ir_drop_pct = 3
 top_layer = "M7"
 
 [power]
+# the static IR drop target is stated at SS, 0.63 V, 100 C, so power and drop are judged there
+corner = "SS"
 macro_mw.fakeregfile_32x46 = 1.5
 
 # clocks
