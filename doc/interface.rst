@@ -116,7 +116,8 @@ Register port and scan
 ----------------------
 
 The register port is timed on ``reg_clk``. The scan ports are timed in the shift mode only, in which both
-clocks run at 10 ns in phase, against ``clk``.
+clocks run at 10 ns in phase, against ``clk``. ``scan_out[7]`` leaves chain 7 from a ``reg_clk`` flop and is
+timed against ``reg_clk``.
 
 =====================  =====  =========  =====  ======  ==============================================
 Port                   Width  Direction  Edge   Budget  Meaning
@@ -143,9 +144,10 @@ The block relies on the following rules, and the testbench's stimulus obeys them
 
 * The destination registers of the valid slots of a group are distinct.
 * A register has at most one completion outstanding.
-* A register is presented again as a destination only after its producer has issued or been removed by a
-  flush, after its tag, if it sends one, has arrived, and after every uop that reads its earlier value has
-  issued or been removed by a flush.
+* A register is presented again as a destination only once its producer and every uop that reads its earlier
+  value have issued or been removed by a flush, and its tag, if it sends one, has arrived. The earliest such
+  cycle is the latest of the cycles in which those uops are on ``iss_*``, the cycle after each flush that
+  removed one of them, and the cycle after the tag arrived.
 * Each completion input carries at most one tag a cycle. A single-cycle uop never sends a tag, and neither
   does a uop without a destination.
 * No tag is sent for a uop removed by a flush, from the cycle after the flush on.
@@ -193,14 +195,17 @@ picks the uop in that cycle unless one of the following holds:
 
 * an older uop of the same port is ready in that cycle,
 * the uop's group is not written into entries in A+2, because an older group is ahead of it, D1b is in a relink
-  pause or in flush recovery, or fewer entries are free than the group has valid slots,
+  pause, flush recovery covers A+1 or A+2 (F+1 to F+1+n for a flush in F, with n as in Credits), or fewer
+  entries are free than the group has valid slots (an entry whose uop is picked in P counts as free from P+2),
 * one of the uop's sources found no free CAM entry and waits in the relink buffer,
 * the pickers hold back single-cycle uops (ALU ports only) because a completion tag has waited for its wakeup
   for more than 32 cycles,
 * MODE bit 3 is set and ``iss_valid[3]`` is 1 in that cycle, so the FP/SIMD issue limit stops the pick of
   port 3 (FP/SIMD uops only, see Issue ports and order),
 * the wakeup of one of its producers was delayed because more than four wakeups, or more than two in one
-  pointer bank (register bits 2:0), met in one cycle.
+  pointer bank (register bits 2:0), met in one cycle. The wakeup of a removed single-cycle uop picked in F or
+  F+1 (section Flush) and that of a pending tag whose register is allocated as a destination in the cycle of
+  the wakeup or the cycle before count among them, although they wake nobody.
 
 Otherwise a single-cycle producer and its consumer are picked three cycles apart, and a uop that arrives ready
 is on its port in A+4. While MODE bit 3 is set, neither of these two bounds holds for port 3.
@@ -217,7 +222,9 @@ ALU uops go to port 0 or 1, load/store uops to port 2 and FP/SIMD uops to port 3
 selects how ALU uops are steered.
 
 * Bit 1 = 0 (reset value). ALU uops alternate between port 0 and port 1 in program order. The alternation
-  carries over from one group to the next, and the first ALU uop after a core reset goes to port 0.
+  carries over from one group to the next, and the first ALU uop after a core reset goes to port 0. An ALU
+  uop advances it when it is written into an entry, also if a flush removes it later, and one that a flush
+  removes before then does not.
 * Bit 1 = 1. An ALU uop in slot 0 or 2 goes to port 0 and one in slot 1 or 3 to port 1. The alternation is
   not advanced while bit 1 is 1 and resumes from its last value when bit 1 returns to 0.
 
@@ -319,8 +326,8 @@ Address  Name        Access              Reset         Fields
                                                        bits 31:4 read 0
 1        OVERFLOW    read, write clears  0x00000000    bits 15:0 sources written to the relink buffer
 2        CONFLICT    read, write clears  0x00000000    bits 15:0 sources that took a CAM entry
-3        STALL       read, write clears  0x00000000    bits 15:0 cycles in which the dispatch queue held a
-                                                       group and D1 took none
+3        STALL       read, write clears  0x00000000    bits 15:0 cycles in which D1b held a group and did
+                                                       not write it into entries
 4        FPHOLD      read, write clears  0x00000000    bits 15:0 cycles in which the FP/SIMD issue limit
                                                        kept port 3 from picking a ready uop
 5 to 15  none        read 0, write                     no register
@@ -401,8 +408,10 @@ The table gives the outcome wherever two requests can meet on one address or res
      - Relink records of removed uops are dropped. The others are linked after the recovery.
    * - More than four wakeups in one cycle, or more than two in one bank
      - Single-cycle wakeups go first, then completion tags that arrived in the previous cycle, then waiting
-       ones. While the pickers hold back single-cycle uops, waiting ones go ahead of new ones. A tag that finds
-       no lane waits, within the bound of Uop timing.
+       ones. A removed single-cycle uop picked in F or F+1 and a pending tag dropped for the allocation of its
+       register still take lanes and count toward both limits (section Uop timing). While the pickers hold
+       back single-cycle uops, waiting ones go ahead of new ones. A tag that finds no lane waits, within the
+       bound of Uop timing.
    * - A core reset with a register access
      - As in Core reset. The order of the reset and an access that the core has not yet seen is free.
    * - A register-port reset with a register access

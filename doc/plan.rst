@@ -100,8 +100,9 @@ cycle t and driven in t+1 is 0 in reset, in flush recovery, in a relink pause or
 and 4 otherwise. A grant that arrives without a valid slot keeps its reservation to the end of the cycle in which
 it was due, since the credit logic counts the grant of t-2 without looking at the pins, and a group whose slots
 a flush removes releases its position. D1b takes a group only when the free entries, counted from the
-registered free vector, are at least its valid slots, and otherwise holds it. The pops then stop, the queue
-fills, and the credit falls to 0 once four groups are reserved.
+registered free vector, are at least its valid slots, and otherwise holds it. An entry whose uop is picked in
+P counts as free for D1b from P+2. The pops then stop, the queue fills, and the credit falls to 0 once four
+groups are reserved.
 
 The queue depth follows from the credit round trip. A credit computed in cycle c is driven in c+1, its group is
 presented in c+3 and written into a queue position at the end of that cycle, and D1a pops it in c+4 at the
@@ -270,10 +271,10 @@ which wins over a set in the same cycle. A pending bit cannot overflow, because 
 completion outstanding.
 
 The preselection for the next cycle is made from the pending bits, leaving out this cycle's preselected
-registers. Each bank offers its first two pending registers from its own rotating pointer. A bank pointer that
-moves by one bank every cycle takes the first four registers across the banks, at most two from a bank, and the
-result is registered. The pointer of a bank moves past a register only when the preselection takes it, and a
-register that was offered but not taken is offered again.
+registers. Each bank offers one register, the first pending one after its own pointer in rotating order. A
+bank pointer that moves by one bank every cycle takes the offers of the first four banks from it that have
+one, and the result is registered. The pointer of a bank moves to the register it offered only when the
+preselection takes it, so a register that was offered but not taken stays ahead of the pointer.
 
 A preselected register is dropped in W1 if D1b allocates it in the same cycle or allocated it in the previous
 cycle. An allocation two cycles earlier has already cleared the pending bit ahead of the preselection. A lane
@@ -292,21 +293,23 @@ The wait of a completion is bounded as follows. Let a tag for register r in bank
 #. In X+1 the tag is a fresh candidate. If it gets a lane it is performed in X+1, which is the case whenever
    no lane contention exists. Otherwise the pending bit of r is set at the end of X+1.
 #. The first tick at which r is pending comes by X+33 and the next by X+65, where r is old. ``hold_single`` is
-   1 from X+66 on, for as long as r is pending, and from X+68 on no lane goes to a single-cycle tag and pending
+   1 from X+66 on, for as long as r is pending, and from X+67 on no lane goes to a single-cycle tag and pending
    registers go ahead of fresh tags.
-#. From X+67 on, the preselection offers at most four registers, at most two a bank, and each of them gets a
-   lane in the next cycle or is dropped because its pending bit was cleared.
-#. A pending register is left out of the preselection only while it is a candidate, which from X+68 on means
-   that it is being granted. The bank pointer puts bank b first once in every eight cycles, and the preselection
-   then takes every register, up to two, that bank b offers from its own pointer.
-#. The pointer of bank b moves only past registers that the preselection took. Bank b has 31 registers besides
-   r, and the pointer passes each of them at most once before it reaches r, wherever it stood at X+67. Counting
-   from X+67, bank b is first by X+74. At two registers each time, r is taken by the sixteenth time, by
-   X + 74 + 15 * 8 = X+194, and it gets its lane in X+195.
+#. From X+67 on, the preselection offers at most four registers, one a bank, and each of them gets a lane in
+   the next cycle, also one that is dropped there.
+#. A pending register is left out of the preselection only in the cycle in which it is a candidate, which from
+   X+67 on is the cycle of its lane. Until r gets its lane, bank b therefore has an offer in every cycle. Bank b
+   is among the first four banks from the bank pointer in four of every eight cycles, and the preselection
+   then takes its offer whatever the other banks offer. From X+67 on, the preselection thus takes a register
+   of bank b at least four times in every eight cycles.
+#. Each take moves the pointer of bank b forward to the register taken, and the pointer cannot pass r while r
+   is pending. Bank b has 31 registers besides r, and wherever the pointer stood at X+67, each of them is taken
+   at most once before r. The preselection therefore takes r by its 32nd take of bank b, within the 64 cycles
+   from X+67 to X+130, and r gets its lane by X+131.
 
 The bound is 200 cycles from arrival (Essexite-IQ interface, section Uop timing), which leaves a margin over the
-195 derived above, and the testbench asserts it. The 32-cycle tick raises it above the 160 cycles that an
-8-cycle tick gave.
+131 derived above, and the testbench asserts it. The 32-cycle tick raises the derived figure above the 83
+cycles that an 8-cycle tick would give.
 
 Tag CAM and relink buffer
 -------------------------
@@ -342,7 +345,8 @@ single                         single-cycle ALU uop
 dst_valid, dst[7:0]            destination, for the lane tag
 rob[7:0]                       reorder-buffer age, for the flush compare
 ready (per side)               source ready
-link[1:0] (per side)           0 none or ready, 1 pointer, 2 CAM, 3 relink buffer
+link[1:0] (per side)           0 ready or no source when written, 1 pointer (kept when the side is
+                               woken), 2 CAM, 3 relink buffer
 slot[2:0] (per side)           pointer slot in the producer's row
 reg[7:0] (per side)            source register, for the walk
 =============================  ===================================================================
@@ -393,7 +397,7 @@ Flush and the truncation walk
 The flush pins are registered at the end of F as ``flush1``, seen in F+1, and delayed once more as ``flush2``,
 seen in F+2. In F+1 every valid entry younger than ``flush1.rob`` is killed and freed. The dispatch queue and the
 D1b register kill their younger slots, and the relink buffer and the CAM free the records of killed entries.
-Every killed entry side linked by a pointer is entered into the walk vector.
+Every killed entry side that took a pointer, woken or not, is entered into the walk vector.
 
 From F+2 the walk writes at most one row a bank a cycle. For each bank it takes one side of the vector whose
 register lies in that bank, the lowest entry first and side 0 before side 1, and sets the fill count of that
@@ -438,10 +442,11 @@ synchronized signal that qualifies it arrives. When the synchronized request fal
 acknowledge.
 
 The core side holds MODE and the counters. The three counters of release 1.0 take their events from D1:
-sources written into the relink buffer, sources that took a CAM entry, and cycles in which the dispatch queue
-held a group that D1 did not take. The events are registered and added in the next cycle. A clearing write wins
-over the addition in its own cycle and also discards the events registered in that cycle, so it drops the events
-of the cycle before it and of its own cycle. Release 1.1 adds a fourth counter (section Release 1.1).
+sources written into the relink buffer, sources that took a CAM entry, and cycles in which the D1b register
+held a group that D1b did not write into entries. The events are registered and added in the next cycle. A
+clearing write wins over the addition in its own cycle and also discards the events registered in that cycle,
+so it drops the events of the cycle before it and of its own cycle. Release 1.1 adds a fourth counter (section
+Release 1.1).
 
 Latency
 =======
@@ -458,8 +463,8 @@ catch a cycle later, and an append that meets it in D2 through the cancelled wri
 Each exception to these figures has one cause.
 
 * An older ready uop of the same port wins the pick.
-* The group waits, because an older group is ahead of it, D1b is paused for relink or for flush recovery, or
-  fewer entries are free than the group has valid slots.
+* The group waits, because an older group is ahead of it, D1b is paused for relink, flush recovery covers its
+  read in A+1 or D1b in A+2, or fewer entries are free than the group has valid slots.
 * A source that waits in the relink buffer is ready only once its record resolves.
 * While ``hold_single`` is 1 the ALU pickers grant no single-cycle uop. A single-cycle consumer then waits
   beyond the three cycles.
@@ -492,8 +497,9 @@ request is high, to avoid a short acknowledge pulse on the ``reg_clk`` side. It 
 asserted. An access acknowledged before the reset is undone by it, and a request still waiting is served after
 it. The ``reg_clk`` side is not affected.
 
-``reg_rst_n`` resets the ``reg_clk`` side only: its request register and held buses, and ``reg_ack``, which is 0
-from the first cycle of the reset. A transfer that it had already started is made in the core only if the
+``reg_rst_n`` resets the ``reg_clk`` side only: its request register, its read data and ``reg_ack``, which is 0
+from the first cycle of the reset. The held address, write bit and write data have no reset, since each transfer
+loads them at its start. A transfer that it had already started is made in the core only if the
 synchronized request reached the core before the reset cleared it. The core side sees the synchronized request
 fall and lowers its acknowledge, and the ``reg_clk`` side starts no new transfer until the synchronized
 acknowledge is low. A stale acknowledge is therefore not taken as an answer. The core keeps dispatching and
