@@ -51,6 +51,11 @@ equiv = $(PYTHON) tools/equiv.py --top $(TOP) --netlist $(1) --folder $(2) --sta
 	--libs '$(SYNTH_LIBS)' --rtl '$(or $(5),$(RTL))' --models '$(MACRO_MODELS)' --threads $(THREADS) \
 	--gatesyn $(GATESYN) --eqcheck $(EQCHECK) </dev/null >$(3) 2>&1 || $(call show_log,$(3))
 
+# $(call equiv_run,NETLIST,FOLDER,LOG[,SYNTH_FOLDER,RTL]): the same proof, whose exit code alone tells, for proofs that must fail
+equiv_run = $(PYTHON) tools/equiv.py --top $(TOP) --netlist $(1) --folder $(2) --stages $(or $(4),$(SYNTH_DIR))/stages \
+	--libs '$(SYNTH_LIBS)' --rtl '$(or $(5),$(RTL))' --models '$(MACRO_MODELS)' --threads $(THREADS) \
+	--gatesyn $(GATESYN) --eqcheck $(EQCHECK) </dev/null >$(3) 2>&1
+
 # $(call equiv_netlists,GOLDEN,CANDIDATE,FOLDER,LOG): two netlists of the layout, register by register, with the scan
 # chains live; the checker refuses paths through links and inputs in its own folder, so it runs in the real folder
 equiv_netlists = rm -rf $(3) && mkdir -p $(3)/in && cp $(1) $(3)/in/golden.v && cp $(2) $(3)/in/candidate.v && \
