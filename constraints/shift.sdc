@@ -18,9 +18,6 @@ set_timing_derate -cell_delay -net_delay -late 1.05
 set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeregfile_32x46]
 set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeregfile_32x46]
 
-# shift mode holds scan_en high, so every flop takes its chain input and every clock gate is open
-set_case_analysis 1 [get_ports scan_en]
-
 # drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 10 [all_outputs]
@@ -31,6 +28,11 @@ set core [at_mean_arrival clk]
 set core_inputs [get_ports -filter "direction == input" {disp_* flush_* alu_tag* fp_tag* ld_tag* rst_n scan_in}]
 set_input_delay {*}$core -max 4000 $core_inputs
 set_input_delay {*}$core -min 0 $core_inputs
+
+# scan_en is left free here, so that its tree to the scan flops and the clock gates' test enables is timed
+# against its budget, and both the shift and the capture paths of every flop are timed at the test clock
+set_input_delay {*}$core -max 4000 [get_ports scan_en]
+set_input_delay {*}$core -min 0 [get_ports scan_en]
 
 set core_outputs [get_ports {disp_credit iss_*}]
 set_output_delay {*}$core -max 4000 $core_outputs
@@ -57,7 +59,8 @@ set_output_delay {*}$register -max 4000 $register_chain_output
 set_output_delay {*}$register -min 0 $register_chain_output
 
 # register port crossings
-# no scan path runs from reg_clk to clk, since chain 7 only passes into reg_clk behind its lockup latch, so the
-# functional crossings that way keep a one-cycle bound and lose their hold check
+# no scan path runs from reg_clk to clk, since chain 7 only passes into reg_clk behind its lockup latch, and a
+# capture pulses one of the two clocks at a time, so the functional crossings that way keep a one-cycle bound and
+# lose their hold check
 set_max_delay 10000 -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]
