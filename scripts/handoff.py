@@ -47,7 +47,8 @@ def revision_files(build, revision, signoff_results, signoff_logs, release):
     for mode in MODES:
         files[f"sdc/{TOP}_{mode}.sdc"] = views / f"{TOP}_{mode}.sdc"
     if release == "1.1":
-        files["records/eco.rpt"] = source / "eco.rpt"
+        files["records/eco.rpt"] = source / "eco" / "eco.rpt"
+        files["records/repair.rpt"] = source / "repair.rpt"
         files["records/scan_chains.rpt"] = source / "scan_chains.rpt"
     return files
 

@@ -6,12 +6,13 @@ synth = "build/fp_limit/synth/essexite_iq.v"
 def = "build/fp_limit/strip/final.def"
 gds = "build/fp_limit/strip/final.gds"
 
-# own targets of the ECO, derived in the record of the run: no released cell moved or resized, at most 750
-# cells added (the change list's 311, and a repair cell for each of its 311 output nets, 72 masked picker pins
-# and 20 scan and clock pins, rounded up), at most the 60 released gates of the old read multiplexer and
-# request fan-out removed, and at most three rerouted nets for each added cell: two whose pins change (the
-# cell's own output and the net that it joins or splits) and one routed neighbour that the router rips up
-# where the cell takes a free site
+# own targets of the ECO and its repair stage, derived in the records of the runs: no released cell moved or
+# resized, at most 750 cells added (the change list's 311, a repair cell for each of its 311 output nets, 72
+# masked picker pins and 20 scan and clock pins, and the scan_en port buffer with its hold buffers, at most 20,
+# rounded up), at most the 60 released gates of the old read multiplexer and request fan-out removed, and at
+# most 2,250 rerouted nets, three for each added cell (the cell's own output, the net that it joins or splits,
+# and one routed neighbour that the router rips up where the cell takes a free site); the routed nets that the
+# M7 straps over the macros displace, 127 in base and 95 in strip, fit in what the 557 and 716 cells added leave
 [[goal]]
 figure = "cells_moved"
 max = 0

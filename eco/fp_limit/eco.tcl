@@ -1,5 +1,6 @@
 source $::env(FLOW_DIR)/settings.tcl
 source $::env(FLOW_DIR)/report.tcl
+source [file join [file dirname [info script]] stage.tcl]
 
 # the released routed database, with its own extraction
 set output_dir $::env(ECO_DIR)
@@ -15,28 +16,8 @@ proc db_name {name} {
   return [string map {[ \\[ ] \\]} $name]
 }
 
-proc net_pins {net} {
-  set pins {}
-  foreach iterm [$net getITerms] {
-    lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
-  }
-  foreach bterm [$net getBTerms] {
-    lappend pins [$bterm getName]
-  }
-  return [lsort $pins]
-}
-
 # the released cells, places and connections
-set masters [dict create]
-set locations [dict create]
-foreach inst [$block getInsts] {
-  dict set masters [$inst getName] [[$inst getMaster] getName]
-  dict set locations [$inst getName] [$inst getLocation]
-}
-set connections [dict create]
-foreach net [$block getNets] {
-  dict set connections [$net getName] [net_pins $net]
-}
+record_start
 set released_timing [worst_slack -max]
 
 # port-3 pick slack: the worst path that the port-3 grant ends in, at the issue register (valid and data) and
@@ -331,25 +312,7 @@ foreach inst $added {
 }
 
 # released cells are neither moved nor resized: repairs may only add cells and size the new ones
-set released_insts {}
-foreach inst [$block getInsts] {
-  if {[dict exists $masters [$inst getName]]} {
-    $inst setDoNotTouch 1
-    lappend released_insts $inst
-  }
-}
-proc legalize_new {} {
-  global released_insts
-  set statuses {}
-  foreach inst $released_insts {
-    lappend statuses [$inst getPlacementStatus]
-    $inst setPlacementStatus LOCKED
-  }
-  detailed_placement
-  foreach inst $released_insts status $statuses {
-    $inst setPlacementStatus $status
-  }
-}
+freeze_start
 legalize_new
 estimate_parasitics -placement
 
@@ -365,83 +328,15 @@ if {[worst_slack -max] < 0} {
 }
 legalize_new
 check_placement -verbose
-foreach inst $released_insts {
-  $inst setDoNotTouch 0
-}
 
 # every released cell keeps its place and master
+release_start eco
 set moved 0
-foreach inst $released_insts {
-  set name [$inst getName]
-  if {[$inst getLocation] ne [dict get $locations $name] || [[$inst getMaster] getName] ne [dict get $masters $name]} {
-    incr moved
-    puts "eco: released cell $name moved or resized"
-  }
-}
-if {$moved > 0} {
-  error "$moved released cells moved or resized"
-}
-set new_cells 0
-foreach inst [$block getInsts] {
-  if {![dict exists $masters [$inst getName]]} {
-    incr new_cells
-  }
-}
+set new_cells [llength [new_cells]]
 
-# wires of every net whose pins changed
-set rewired 0
-set rewired_nets {}
-foreach net [$block getNets] {
-  set name [$net getName]
-  if {[dict exists $connections $name] && [dict get $connections $name] eq [net_pins $net]} {
-    continue
-  }
-  incr rewired
-  lappend rewired_nets $name
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
-puts "eco: $rewired nets new or with changed pins"
-global_route -end_incremental
-
-set antenna_violations [check_and_repair_antennas $build_dir/eco_antenna.rpt]
-puts "eco: $antenna_violations antenna violations after global routing"
-set violations [route_in_detail $build_dir/eco_drc.rpt]
-puts "eco: $violations violations left by the router"
-if {$violations > 0} {
-  write_db $build_dir/eco_failed.odb
-  error "$violations router violations, see $build_dir/eco_drc.rpt"
-}
-
-# fill and checks
-filler_placement $filler_masters
-global_connect
-check_placement -verbose
-set antenna_violations [check_antennas -report_file $build_dir/final_antenna.rpt]
-if {$antenna_violations > 0} {
-  error "$antenna_violations antenna violations"
-}
-set unrouted {}
-foreach net [$block getNets] {
-  if {[$net getSigType] in {SIGNAL CLOCK} && [$net getITermCount] + [$net getBTermCount] > 1 && [$net getWire] eq "NULL"} {
-    lappend unrouted [$net getName]
-  }
-}
-if {[llength $unrouted] > 0} {
-  error "[llength $unrouted] nets without wires: [join [lrange $unrouted 0 9] {, }]"
-}
-
-write_db $build_dir/final.odb
-write_def $build_dir/final.def
-write_verilog -remove_cells $filler_masters $build_dir/final.v
-
-extract_parasitics -ext_model_file $extraction_rules
-write_spef $build_dir/final.spef
-foreach corner {slow fast} {
-  read_spef -corner $corner $build_dir/final.spef
-}
+# wires of every net whose pins changed, routed again
+set rewired [llength [unroute_changed eco]]
+set violations [route_and_finish eco]
 set pick_after [pick_slack]
 report_stage final
 

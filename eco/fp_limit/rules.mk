@@ -75,21 +75,46 @@ fp-limit-changes: $(FP_NETLIST) | $(BUILD)/base/final.v $(BUILD)/strip/final.v
 		--out $(FP_DIR)/changes.tcl
 	diff -u $(FP_CHANGES) $(FP_DIR)/changes.tcl
 
-# the change on the released routed database of $(REV): new final database, DEF, netlist, extraction and GDS
+# the comparison must fail on a copy of the committed list in which one new cell has another master
+.PHONY: fp-limit-changes-fails
+fp-limit-changes-fails: fp-limit-changes
+	sed 's/^add_cell fp_limit_eco_28 NAND2x1_ASAP7_75t_R$$/add_cell fp_limit_eco_28 NOR2x1_ASAP7_75t_R/' $(FP_CHANGES) \
+		> $(FP_DIR)/changes_altered.tcl
+	test $$(diff $(FP_CHANGES) $(FP_DIR)/changes_altered.tcl | grep -c '^>') = 1
+	! diff -u $(FP_DIR)/changes_altered.tcl $(FP_DIR)/changes.tcl > $(FP_DIR)/changes_altered.diff
+	grep '^+add_cell fp_limit_eco_28 NAND2x1' $(FP_DIR)/changes_altered.diff
+
+# the change on the released routed database of $(REV), then the repair stage on its result: new final database,
+# DEF, netlist, extraction and GDS
 FP_REV_DIR := $(FP_DIR)/$(REV)
+FP_ECO_DIR := $(FP_REV_DIR)/eco
 
 $(STAMPS)/fp_limit-$(REV)-eco.sha: FORCE
 	@mkdir -p $(@D)
-	@$(PYTHON) scripts/stamp.py $@ --text $(REV) $(FP_LIMIT)/eco.tcl $(FP_CHANGES) flow/settings.tcl flow/report.tcl \
-		$(SDC_FUNC)
+	@$(PYTHON) scripts/stamp.py $@ --text $(REV) $(FP_LIMIT)/eco.tcl $(FP_LIMIT)/stage.tcl $(FP_CHANGES) \
+		flow/settings.tcl flow/report.tcl $(SDC_FUNC)
+
+$(FP_ECO_DIR)/final.odb $(FP_ECO_DIR)/final.def $(FP_ECO_DIR)/final.v $(FP_ECO_DIR)/final.spef &: \
+		$(BUILD_DIR)/final.odb $(BUILD_DIR)/final.spef $(STAMPS)/fp_limit-$(REV)-eco.sha
+	@mkdir -p $(FP_ECO_DIR)
+	ECO_DIR=$(FP_ECO_DIR) RELEASED_DB=$(BUILD_DIR)/final.odb CHANGE_LIST=$(FP_CHANGES) FLOW_DIR=flow \
+		$(call pnr,$(FP_LIMIT)/eco.tcl,$(FP_ECO_DIR)/eco.log)
+	$(call pnr_check,$(FP_ECO_DIR)/eco.log)
+	cat $(FP_ECO_DIR)/eco.rpt
+
+# supply straps over the macros for the static drop at SS, and the scan_en port buffer and hold repair for the
+# shift mode
+$(STAMPS)/fp_limit-$(REV)-repair.sha: FORCE
+	@mkdir -p $(@D)
+	@$(PYTHON) scripts/stamp.py $@ --text $(REV) $(FP_LIMIT)/repair.tcl $(FP_LIMIT)/stage.tcl flow/settings.tcl \
+		flow/report.tcl $(SDC_SHIFT)
 
 $(FP_REV_DIR)/final.odb $(FP_REV_DIR)/final.def $(FP_REV_DIR)/final.v $(FP_REV_DIR)/final.spef &: \
-		$(BUILD_DIR)/final.odb $(BUILD_DIR)/final.spef $(STAMPS)/fp_limit-$(REV)-eco.sha
-	@mkdir -p $(FP_REV_DIR)
-	ECO_DIR=$(FP_REV_DIR) RELEASED_DB=$(BUILD_DIR)/final.odb CHANGE_LIST=$(FP_CHANGES) FLOW_DIR=flow \
-		$(call pnr,$(FP_LIMIT)/eco.tcl,$(FP_REV_DIR)/eco.log)
-	$(call pnr_check,$(FP_REV_DIR)/eco.log)
-	cat $(FP_REV_DIR)/eco.rpt
+		$(FP_ECO_DIR)/final.odb $(FP_ECO_DIR)/final.spef $(STAMPS)/fp_limit-$(REV)-repair.sha
+	REPAIR_DIR=$(FP_REV_DIR) ECO_DB=$(FP_ECO_DIR)/final.odb FLOW_DIR=flow \
+		$(call pnr,$(FP_LIMIT)/repair.tcl,$(FP_REV_DIR)/repair.log)
+	$(call pnr_check,$(FP_REV_DIR)/repair.log)
+	cat $(FP_REV_DIR)/repair.rpt
 
 $(FP_REV_DIR)/final.gds: $(FP_REV_DIR)/final.def $(call stage_stamp,gds)
 	klayout -zz -r scripts/merge_gds.py -rd def_file=$< -rd out_file=$@ -rd top=$(TOP) \
@@ -128,10 +153,13 @@ fp-limit-own-checks: $(FP_DESIGN)
 
 fp-limit-own-checks-fails: $(FP_DESIGN)
 	status=0; \
-	$(MAKE) --no-print-directory -k fp-limit-bench-fails fp-limit-power-checks-fails fp-limit-reset-sim-fails || status=1; \
+	$(MAKE) --no-print-directory -k fp-limit-changes-fails fp-limit-bench-fails fp-limit-power-checks-fails \
+		fp-limit-reset-sim-fails fp-limit-slvt-fails || status=1; \
 	for revision in base strip; do \
-		$(MAKE) --no-print-directory -k REV=$$revision fp-limit-scan-sim-fails || status=1; \
+		$(MAKE) --no-print-directory -k REV=$$revision fp-limit-scan-sim-fails fp-limit-check-floorplan-fails \
+			fp-limit-clock-skew-fails || status=1; \
 	done; \
+	$(MAKE) --no-print-directory REV=base fp-limit-equiv-fails || status=1; \
 	$(MAKE) --no-print-directory fp-limit-equiv-revisions-fails || status=1; \
 	exit $$status
 
@@ -213,16 +241,53 @@ fp-limit-scan-sim-fails: $(FP_REV_DIR)/final.v $(FP_REV_DIR)/scan_chains.rpt
 fp-limit-slvt: $(FP_REV_DIR)/final.v
 	$(PYTHON) scripts/vt_share.py --limit-pct $(SLVT_LIMIT_PCT) $<
 
+.PHONY: fp-limit-check-floorplan-fails fp-limit-slvt-fails fp-limit-clock-skew-fails fp-limit-equiv-fails
+fp-limit-slvt-fails:
+	! $(PYTHON) scripts/vt_share.py --limit-pct $(SLVT_LIMIT_PCT) tests/cases/slvt_over_limit.v
+
+# base must refuse a pin order with two pins exchanged, and strip a copy of its ECO'd DEF with a south and a
+# north pin one M3 track to the east of where base has them
+FP_PIN_MOVED_DEF := $(FP_REV_DIR)/pin_moved.def
+
+fp-limit-check-floorplan-fails: $(FP_REV_DIR)/final.def $(FP_REV_DIR)/scan_chains.rpt
+	if [ $(REV) = base ]; then \
+		! $(PYTHON) scripts/check_floorplan.py --def $< --scan $(FP_REV_DIR)/scan_chains.rpt \
+			--pin-order tests/cases/pin_order_swapped.csv > $(FP_REV_DIR)/check_floorplan_fails.log; \
+		grep '^FAIL pin sides and order' $(FP_REV_DIR)/check_floorplan_fails.log; \
+	else \
+		awk '/^ *- (alu_tag\[0\]|ld_tag_valid) / {pin = 1} pin && /FIXED/ {$$4 += 36; pin = 0} 1' $< > $(FP_PIN_MOVED_DEF); \
+		test $$(diff $< $(FP_PIN_MOVED_DEF) | grep -c '^>') = 2; \
+		! $(PYTHON) scripts/check_floorplan.py --def $(FP_PIN_MOVED_DEF) --scan $(FP_REV_DIR)/scan_chains.rpt \
+			> $(FP_REV_DIR)/check_floorplan_fails.log; \
+		grep '^FAIL south and west pins as base: alu_tag\[0\] M3' $(FP_REV_DIR)/check_floorplan_fails.log; \
+		grep '^FAIL north pins as base: ld_tag_valid M3' $(FP_REV_DIR)/check_floorplan_fails.log; \
+	fi
+
 fp-limit-clock-skew: $(FP_REV_DIR)/final.odb $(FP_REV_DIR)/final.spef
 	for corner in slow fast; do \
 		BUILD_DIR=$(FP_REV_DIR) SKEW_CORNER=$$corner $(call pnr,scripts/clock_skew.tcl,$(FP_REV_DIR)/clock_skew_$$corner.log); \
 	done
 	head -n 9 $(FP_REV_DIR)/final_clock_skew_slow.rpt $(FP_REV_DIR)/final_clock_skew_fast.rpt
+	$(call clock_latency,$(FP_REV_DIR),doc/integration.rst)
+
+fp-limit-clock-skew-fails: $(FP_REV_DIR)/final_clock_skew_slow.rpt $(FP_REV_DIR)/final_clock_skew_fast.rpt
+	$(call clock_latency_fails,$(FP_REV_DIR))
 
 fp-limit-equiv: $(FP_REV_DIR)/final.v $(FP_NETLIST) | $(SYNTH_LIBS)
 	@mkdir -p $(FP_REV_DIR)/equiv
 	$(call equiv,$<,$(FP_REV_DIR)/equiv/job,$(FP_REV_DIR)/equiv/equiv.log,$(FP_SYNTH_DIR),$(FP_RTL))
 	tail -n 3 $(FP_REV_DIR)/equiv/equiv.log
+
+# the proof must fail on a copy of the ECO'd netlist in which one NAND of the change list is a NOR
+FP_EQUIV_BAD := $(FP_REV_DIR)/equiv_bad
+
+fp-limit-equiv-fails: $(FP_REV_DIR)/final.v $(FP_NETLIST) | $(SYNTH_LIBS)
+	@mkdir -p $(FP_EQUIV_BAD)
+	sed -E 's/^( *)NAND2x1_ASAP7_75t_R fp_limit_eco_28 /\1NOR2x1_ASAP7_75t_R fp_limit_eco_28 /' $< > $(FP_EQUIV_BAD)/final.v
+	test $$(diff $< $(FP_EQUIV_BAD)/final.v | grep -c '^>') = 1
+	if $(call equiv_run,$(FP_EQUIV_BAD)/final.v,$(FP_EQUIV_BAD)/job,$(FP_EQUIV_BAD)/equiv.log,$(FP_SYNTH_DIR),$(FP_RTL)); then \
+		echo "the ECO'd netlist was proved equal with fp_limit_eco_28 a NOR"; exit 1; fi
+	grep -E 'Found difference|points that differ|Verdict' $(FP_EQUIV_BAD)/equiv.log
 
 # the two ECO'd netlists, register by register with the scan chains live, and once with two chains exchanged
 FP_REVISIONS_DIR := $(FP_DIR)/equiv_revisions
