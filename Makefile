@@ -262,8 +262,8 @@ own-checks:
 own-checks-fails:
 	status=0; \
 	$(MAKE) --no-print-directory -k bench-fails power-checks-fails slvt-fails reset-sim-fails || status=1; \
-	$(MAKE) --no-print-directory -k REV=base check-floorplan-fails scan-sim-fails || status=1; \
-	$(MAKE) --no-print-directory -k REV=strip check-floorplan-strip-fails scan-sim-fails || status=1; \
+	$(MAKE) --no-print-directory -k REV=base check-floorplan-fails scan-sim-fails clock-skew-fails || status=1; \
+	$(MAKE) --no-print-directory -k REV=strip check-floorplan-strip-fails scan-sim-fails clock-skew-fails || status=1; \
 	$(MAKE) --no-print-directory equiv-revisions-fails || status=1; \
 	exit $$status
 

@@ -187,6 +187,20 @@ $(FINAL_LAYOUT_GDS): $(FINAL_LAYOUT_DEF) $(call stage_stamp,gds)
 		-rd allow_empty='$(GDS_EMPTY)' </dev/null >$(BUILD_DIR)/gds.log 2>&1 || $(call show_log,$(BUILD_DIR)/gds.log)
 	tail -n 2 $(BUILD_DIR)/gds.log
 
+# mean and spread of the register clock latency against the latency table of the integration notes
+clock_latency = $(PYTHON) scripts/check_clock_latency.py --notes $(2) --revision $(REV) \
+	--report slow $(1)/final_clock_skew_slow.rpt --report fast $(1)/final_clock_skew_fast.rpt $(3)
+
+define clock_latency_fails
+	perl -pe 'if (/^``clk``\s+SS / && !$$done++) { s/(\d+\.\d) ps \(/sprintf("%.1f ps (", $$1 + 10)/ge }' \
+		doc/integration.rst > $(1)/clock_notes_shifted.rst
+	test $$(diff doc/integration.rst $(1)/clock_notes_shifted.rst | grep -c '^>') = 1
+	! $(call clock_latency,$(1),$(1)/clock_notes_shifted.rst) > $(1)/clock_latency_shifted.log
+	grep '^FAIL clk SS .*is not within 5 ps' $(1)/clock_latency_shifted.log
+	! $(call clock_latency,$(1),doc/integration.rst,--spread-pct 1) > $(1)/clock_latency_spread.log
+	grep '^FAIL clk SS .*spread .* is above 10.7' $(1)/clock_latency_spread.log
+endef
+
 # clock latency at every register and macro clock pin, one corner a session
 $(CLOCK_SKEW_REPORTS) &: $(BUILD_DIR)/final.odb $(BUILD_DIR)/final.spef $(call stage_stamp,clock_skew)
 	for corner in slow fast; do \
@@ -194,8 +208,14 @@ $(CLOCK_SKEW_REPORTS) &: $(BUILD_DIR)/final.odb $(BUILD_DIR)/final.spef $(call s
 	done
 	head -n 9 $(CLOCK_SKEW_REPORTS)
 
-.PHONY: clock-skew
+.PHONY: clock-skew clock-skew-fails
 clock-skew: $(CLOCK_SKEW_REPORTS)
+	$(call clock_latency,$(BUILD_DIR),doc/integration.rst)
+
+# the check must fail on a copy of the notes whose clk latency at SS is 10 ps later, and on a spread limit that
+# the tree cannot meet
+clock-skew-fails: $(CLOCK_SKEW_REPORTS)
+	$(call clock_latency_fails,$(BUILD_DIR))
 
 # picture of the routed design
 # the picture script reads detail_place.def in its build folder, so a folder of its own links the final DEF
