@@ -111,7 +111,7 @@ Clock           Mode   Period                    Use
 ==============  =====  ========================  ===============================================
 ``clk``         func   1.066667 ns (937.5 MHz)   the core, and both clock pins of every macro
 ``reg_clk``     func   10 ns                     the ``reg_clk`` side of the register port
-both            shift  10 ns, in phase           scan shift, with ``scan_en`` at 1
+both            shift  10 ns, in phase           scan shift and capture, ``scan_en`` timed
 ==============  =====  ========================  ===============================================
 
 Both clocks carry an uncertainty of 32 ps for setup and 8 ps for hold in both modes. Cell and net delays are
@@ -124,19 +124,25 @@ buses that are held stable before the synchronised signal that qualifies them ar
 constraints bound the paths between the two clocks with a maximum delay of one ``clk`` period (1066.667 ps, clock
 latency ignored) in each direction and drop their hold checks. In shift mode the paths from ``reg_clk`` to
 ``clk`` keep a 10 ns maximum delay without a hold check, and the paths from ``clk`` into ``reg_clk`` are timed
-normally, because chain 7 crosses there.
+normally, because chain 7 crosses there. A capture cycle must therefore pulse ``clk`` and ``reg_clk`` one at a
+time, or the test must mask the ``clk`` flops that take data from ``reg_clk`` flops, since the ``reg_clk`` tree
+is shorter by 210 ps (FF) to 350 ps (SS).
 
 The clock trees are built inside the block. The table gives the mean clock latency from the clock pin to the
-register clock pins in the final layout of run r07, with the derates of the constraints, and the spread in
+register clock pins in the final layout of release 1.1, with the derates of the constraints, and the spread in
 parentheses. The clock reaches the registers of ``strip`` about 33 ps later than those of ``base`` at SS.
+``make clock-skew`` (``fp-limit-clock-skew`` for release 1.1) measures both corners of a final layout and fails
+unless each mean lies within 5 ps of this table and each spread is at most 5 ps above it and at most 5 % of the
+clock's period. It fails, as it must, on a copy of this table whose ``clk`` latency at SS is 10 ps later and on
+a spread limit of 1 %. The layouts of release 1.0 are held to the same table.
 
 ===========  ======  ====================  ====================
 Clock        Corner  ``base``              ``strip``
 ===========  ======  ====================  ====================
-``clk``      SS      409.4 ps (31.2 ps)    442.0 ps (30.4 ps)
-``clk``      FF      246.7 ps (25.0 ps)    266.8 ps (28.8 ps)
-``reg_clk``  SS      62.2 ps (0.8 ps)      63.0 ps (1.3 ps)
-``reg_clk``  FF      36.1 ps (0.9 ps)      36.5 ps (1.2 ps)
+``clk``      SS      409.7 ps (32.6 ps)    442.5 ps (27.0 ps)
+``clk``      FF      246.9 ps (25.7 ps)    267.0 ps (29.0 ps)
+``reg_clk``  SS      62.4 ps (1.8 ps)      63.4 ps (2.1 ps)
+``reg_clk``  FF      36.2 ps (1.4 ps)      36.7 ps (1.4 ps)
 ===========  ======  ====================  ====================
 
 Both resets are active low and synchronous, since the scan flops of ASAP7 have no asynchronous reset. ``rst_n``
@@ -176,15 +182,18 @@ func   ``reg_clk``  ``reg_req``, ``reg_we``, ``reg_addr``,              4 ns
                     ``reg_wdata``, ``reg_rst_n``
 func   ``reg_clk``  ``reg_ack``, ``reg_rdata``                                     4 ns
 shift  ``clk``      ``disp_*`` inputs, ``flush_*``, ``alu_tag*``,       4 ns
-                    ``fp_tag*``, ``ld_tag*``, ``rst_n``, ``scan_in``
+                    ``fp_tag*``, ``ld_tag*``, ``rst_n``, ``scan_en``,
+                    ``scan_in``
 shift  ``clk``      ``disp_credit``, ``iss_*``, ``scan_out[6:0]``                  4 ns
 shift  ``reg_clk``  ``reg_req``, ``reg_we``, ``reg_addr``,              4 ns
                     ``reg_wdata``, ``reg_rst_n``
 shift  ``reg_clk``  ``reg_ack``, ``reg_rdata``, ``scan_out[7]``                    4 ns
 =====  ===========  ==================================================  =========  =========
 
-``scan_en`` is held at 0 in the functional mode, which also hands every clock gate to its functional enable,
-and at 1 in the shift mode, in which every clock gate is open. In run r07 the sign-off command found no negative
+``scan_en`` is held at 0 in the functional mode, which also hands every clock gate to its functional enable.
+In the shift mode it is an input with its 4 ns budget, so its tree to the flops' scan enables and the clock
+gates' test enables is timed, and every flop is timed at the 10 ns test clock on its scan and its functional
+input. In run r07 the sign-off command found no negative
 slack at SS, TT or FF in either mode. The table gives its worst figures. Slacks of paths that touch the pointer
 table macros are estimates, because the macro's timing view is typical only.
 

@@ -115,8 +115,8 @@ Port                   Width  Direction  Edge   Budget  Meaning
 Register port and scan
 ----------------------
 
-The register port is timed on ``reg_clk``. The scan ports are timed in the shift mode only, in which both
-clocks run at 10 ns in phase, against ``clk``. ``scan_out[7]`` leaves chain 7 from a ``reg_clk`` flop and is
+The register port is timed on ``reg_clk``. The scan ports, ``scan_en`` among them, are timed in the shift
+mode only, in which both clocks run at 10 ns in phase, against ``clk``. ``scan_out[7]`` leaves chain 7 from a ``reg_clk`` flop and is
 timed against ``reg_clk``.
 
 =====================  =====  =========  =====  ======  ==============================================

@@ -525,7 +525,7 @@ Clock                    Mode    Period         Uncertainty  Use
                                  (937.5 MHz)    8 ps hold    clocks of every macro
 ``reg_clk``              func    10 ns          as ``clk``   ``reg_clk`` side of the register port,
                                                              asynchronous to ``clk``
-``clk`` and ``reg_clk``  shift   10 ns          as ``clk``   scan shift with ``scan_en`` at 1
+``clk`` and ``reg_clk``  shift   10 ns          as ``clk``   scan shift and capture, ``scan_en`` timed
 =======================  ======  =============  ===========  ===============================================
 
 The core clock is an eighth of the LPDDR5X 7,500 MT/s rate, so the cluster fabric stays synchronous. ``clk``
@@ -536,9 +536,11 @@ own.
 The only crossing is the register port. Its two ``sync_2ff`` are two flops without reset. The held buses are
 constrained with a maximum delay of one ``clk`` period in each direction and are otherwise not timed between the
 clocks. Each bus is launched with or before the signal that qualifies it, and that signal needs at least two
-edges of the receiving clock to pass its synchronizer. In shift mode the paths from ``reg_clk`` to ``clk`` keep
-only a setup bound, since no scan path runs that way, and ``scan_out[7]``, which chain 7 drives from a
-``reg_clk`` flop, is timed against ``reg_clk``.
+edges of the receiving clock to pass its synchronizer. In shift mode ``scan_en`` is an input with a 4 ns
+budget against ``clk``, so its tree and every flop's scan and functional input are timed at the test clock.
+The paths from ``reg_clk`` to ``clk`` keep only a setup bound there, since no scan path runs that way and a
+capture pulses one clock at a time, and ``scan_out[7]``, which chain 7 drives from a ``reg_clk`` flop, is timed
+against ``reg_clk``.
 
 Clock gates are ``clock_gate`` wrappers around ``ICGx1_ASAP7_75t_R``. They serve each payload entry, the issue
 registers, the skid buffer positions and the counters. Their test enable is ``scan_en``. A gate is enabled only
@@ -628,11 +630,16 @@ Power grid
 
 Followpin rails run on M1 and M2, straps on M5 and M6, and a top mesh on M7 and M8. The M8 straps are the
 block's supply pins. The M5 straps also run over the macros, at a pitch that puts at least two straps of each
-supply across each macro, and they join the macro's M4 supply stripes with vias.
+supply across each macro, and they join the macro's M4 supply stripes with vias. The core's M7 straps stop short
+of the macros, so in release 1.1 a VDD and a VSS M7 strap of the core's width and spacing run over each macro,
+as near its centre as the core's straps allow, and join the M6 straps across it to the M8 straps that cross
+it. Without them a macro's current would run along M6 to a core M7 strap up to 5.4 um away.
 
-The static drop is within 3% of the supply per rail, 19 mV at 0.63 V, with 1.5 mW taken for each macro and
-the cell power from the activity of the sustained workload. As the block is one flat level, its grid takes the
-whole limit, measured from the M8 pins.
+The static drop is judged at SS, 0.63 V and 100 C, and is within 3% of the supply per rail, 18.9 mV. The cells
+draw the power of the sustained workload at that corner, and each macro its Liberty power (about 5.2 mW at
+SS) with 1.5 mW added, about 6.7 mW in all. As the block is one flat level, its grid takes the whole limit,
+measured from the M8 pins. The worst drop of release 1.1 is given in Essexite-IQ integration notes, section
+Power.
 
 Size
 ====
@@ -891,8 +898,12 @@ ECO and sign-off
 ----------------
 
 In each revision the ECO reads the released routed database, adds the cells of the list in free sites, stitches
-them into the chains, repairs only what the change touches, routes incrementally, fills, and writes a new final
-database and GDS. The port-3 pick slack at SS is recorded before and after the ECO.
+them into the chains, repairs only what the change touches, routes incrementally and fills. The port-3 pick
+slack at SS is recorded before and after the ECO. A repair stage then reads the ECO'd database, timed in the
+shift mode. It adds the M7 straps over the macros (section Power grid) and reroutes the nets that they
+displace, puts a ``BUFx4_ASAP7_75t_R`` between the ``scan_en`` port and its tree, repairs hold on the
+``scan_en`` paths, which met the flops nearest the pin with no cell between, and writes the final database and
+GDS of the revision. Neither stage moves or resizes a cell that it did not add.
 
 Each ECO'd revision has its own sign-off configuration, ``essexite_iq_fp_limit`` and
 ``essexite_iq_strip_fp_limit``, with the same locked limits. Its frozen table starts from that revision's
@@ -901,5 +912,3 @@ add or remove is listed with its reason. Its own targets are that no released ce
 cell and rerouted net is counted. Equivalence compares each ECO'd netlist with the resynthesized patched RTL and
 with the patched RTL, and the two ECO'd netlists are proved equal register by register with the scan chains
 live, as in release 1.0. The configurations of release 1.0 stay and still pass on the 1.0 databases.
-
-None of these runs, nor the testbench runs of bit 3 and FPHOLD, has been made yet (Design review, rows E1 to E4).

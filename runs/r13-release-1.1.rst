@@ -86,7 +86,7 @@ Nets rerouted              1,156         1,647         at most 2,250
 Checks of our own and the views
 -------------------------------
 
-Every check of our own passed on both ECO'd revisions and failed on its bad input. Their lines are kept in
+Every check of our own passed on both ECO'd revisions. Their lines are kept in
 ``runs/r13/own_checks_and_views.log``, and the equivalence checker's verdicts in
 ``tools/logs/r13-equivalence.txt``:
 
@@ -101,6 +101,14 @@ Every check of our own passed on both ECO'd revisions and failed on its bad inpu
 * SLVT share 12.0 % (base) and 12.6 % (strip), and clock skew and insertion;
 * each ECO'd netlist proved equal to the patched RTL, and the two ECO'd netlists proved equal register by
   register with the scan chains live, a proof that fails with two chains of strip exchanged.
+
+In this run a bad input was given to the bench (a completion tag for a single-cycle uop), the pointer-read and
+clock-gate checks (an unneeded pointer read, a clock-gate pulse that loads nothing new), the four-state reset
+(MODE bit 3 without its reset), scan shift on both revisions (two chains exchanged), the proof of the two
+revisions against each other (two chains of strip exchanged) and the views' check of both revisions, and each
+of them failed on it. The change-list rebuild, FPHOLD saturation, the floorplan and pin-order check, the SLVT
+share, the clock report and the proof of each ECO'd netlist against the patched RTL were run on no bad input.
+The clock report compared its latency table with nothing, so it was a report and not a check.
 
 The views of both revisions passed their check, 10 items each, and the check failed exactly the four intended
 items on its bad copies. The LEF of each revision is byte for byte that of release 1.0 (``runs/r09/MANIFEST.tsv``),
