@@ -23,3 +23,8 @@ r13,release-base,5cc4140,signoff-release,0.0290,0.0,0.0155,0,0,12184.0
 r13,release-strip,5cc4140,signoff-release,0.0300,0.0,0.0165,0,0,12220.8
 r14,release-1.0-base,5cc4140,signoff-release,0.0385,0.0,0.0155,0,0,12126.7
 r14,release-1.0-strip,5cc4140,signoff-release,0.0299,0.0,0.0165,0,0,12148.6
+r15,release-1.0-base-ss,414d73c,signoff-partial,0.0385,,-0.0420,,,
+r15,release-1.0-strip-ss,6bb759c,signoff-partial,0.0299,,-0.0675,,,
+r15,repaired-strip,d9e793a,signoff,0.0300,0.0,0.0163,0,0,12221.7
+r15,record-base,6bb759c,signoff-record,0.0277,,0.0155,,,
+r15,record-strip,6bb759c,signoff-record,0.0300,,0.0163,,,

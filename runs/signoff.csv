@@ -117,14 +117,14 @@ essexite_iq_fp_limit,cell_area_um2,12184
 essexite_iq_fp_limit,core_area_um2,32282.2
 essexite_iq_fp_limit,die_area_um2,33096.8
 essexite_iq_fp_limit,excepted_endpoints,450
-essexite_iq_fp_limit,exceptions,10
+essexite_iq_fp_limit,exceptions,9
 essexite_iq_fp_limit,hold_slack_ns,0.015457
 essexite_iq_fp_limit,max_delays_ns,11.0667
 essexite_iq_fp_limit,period_ns,1.06667
-essexite_iq_fp_limit,power_mw,134.007
-essexite_iq_fp_limit,setup_slack_ns,0.028967
+essexite_iq_fp_limit,power_mw,129.633
+essexite_iq_fp_limit,setup_slack_ns,0.027671
 essexite_iq_fp_limit,synth_cells,78557
-essexite_iq_fp_limit,timed_endpoints,41104
+essexite_iq_fp_limit,timed_endpoints,50601
 essexite_iq_fp_limit,wire_length_um,936768
 essexite_iq_strip,bench_alu_port_idle_with_single_uop_held_back,0
 essexite_iq_strip,bench_cam_full_conflict,1261
@@ -244,12 +244,12 @@ essexite_iq_strip_fp_limit,cell_area_um2,12220.8
 essexite_iq_strip_fp_limit,core_area_um2,28832.7
 essexite_iq_strip_fp_limit,die_area_um2,29616.4
 essexite_iq_strip_fp_limit,excepted_endpoints,450
-essexite_iq_strip_fp_limit,exceptions,10
-essexite_iq_strip_fp_limit,hold_slack_ns,0.016478
+essexite_iq_strip_fp_limit,exceptions,9
+essexite_iq_strip_fp_limit,hold_slack_ns,0.016318
 essexite_iq_strip_fp_limit,max_delays_ns,11.0667
 essexite_iq_strip_fp_limit,period_ns,1.06667
-essexite_iq_strip_fp_limit,power_mw,133.626
-essexite_iq_strip_fp_limit,setup_slack_ns,0.029961
+essexite_iq_strip_fp_limit,power_mw,129.325
+essexite_iq_strip_fp_limit,setup_slack_ns,0.029955
 essexite_iq_strip_fp_limit,synth_cells,78557
-essexite_iq_strip_fp_limit,timed_endpoints,41104
+essexite_iq_strip_fp_limit,timed_endpoints,50601
 essexite_iq_strip_fp_limit,wire_length_um,887770
