@@ -1,4 +1,5 @@
-# Picture of an ECO'd layout: released cells in grey, the cells that the ECO added in colour.
+# Picture of an ECO'd layout: released cells in grey, the cells that the ECO added in colour, and the M7 supply
+# straps that it added in green.
 # klayout -zz -r eco/fp_limit/picture.py -rd def_file=FINAL.def -rd released_def=RELEASED.def
 #   -rd changes=CHANGES.tcl -rd lef_files='...' -rd out_file=PICTURE.png
 
@@ -45,6 +46,26 @@ def read_components(path):
     return die, components
 
 
+def read_m7_straps(path, units=1000.0):
+    straps = set()
+    stripe = re.compile(r"M7 (\d+) \+ SHAPE STRIPE \( (-?\d+) (-?\d+) \) \( (-?\d+|\*) (-?\d+|\*) \)")
+    inside = False
+    with open(path) as stream:
+        for line in stream:
+            if line.startswith("SPECIALNETS"):
+                inside = True
+            elif line.startswith("END SPECIALNETS"):
+                break
+            elif inside:
+                match = stripe.search(line)
+                if match:
+                    width, x0, y0, x1, y1 = match.groups()
+                    x1 = x0 if x1 == "*" else x1
+                    y1 = y0 if y1 == "*" else y1
+                    straps.add((int(width), int(x0), int(y0), int(x1), int(y1)))
+    return {(w / units, x0 / units, y0 / units, x1 / units, y1 / units) for w, x0, y0, x1, y1 in straps}
+
+
 sizes = read_sizes(lef_files)
 die, components = read_components(def_file)
 _, released = read_components(released_def)
@@ -61,6 +82,7 @@ layers = {
     "released": layout.layer(3, 0),
     "list": layout.layer(4, 0),
     "repair": layout.layer(5, 0),
+    "strap": layout.layer(6, 0),
 }
 top.shapes(layers["die"]).insert(pya.DBox(die[0], die[1], die[2], die[3]))
 for name, (master, x, y) in components.items():
@@ -81,6 +103,11 @@ for name, (master, x, y) in components.items():
         box = box.enlarged(0.6, 0.6)
     top.shapes(layers[kind]).insert(box)
 
+# straps of the repair stage, drawn three times their width
+for width, x0, y0, x1, y1 in read_m7_straps(def_file) - read_m7_straps(released_def):
+    half = 1.5 * width
+    top.shapes(layers["strap"]).insert(pya.DBox(min(x0, x1) - half, min(y0, y1), max(x0, x1) + half, max(y0, y1)))
+
 view.select_cell(top.cell_index(), index)
 view.set_config("background-color", "#ffffff")
 view.set_config("grid-visible", "false")
@@ -90,8 +117,9 @@ styles = {
     "released": ("#d8d8d8", 0, 0),
     "repair": ("#f0a020", 0, 0),
     "list": ("#d01010", 0, 0),
+    "strap": ("#20a040", 0, 0),
 }
-for kind in ("die", "macro", "released", "repair", "list"):
+for kind in ("die", "macro", "released", "repair", "list", "strap"):
     colour, width, dither = styles[kind]
     properties = pya.LayerPropertiesNode()
     properties.source = f"{layout.get_info(layers[kind]).layer}/0@{index + 1}"
