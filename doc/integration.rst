@@ -7,10 +7,10 @@ queue entries and sixteen ``fakeregfile_32x46`` macros that hold the successor-p
 integer datapath meet it on the south edge, the load-store unit on the north edge, and the clocks, resets,
 register port, flush and scan ports enter on the west edge. The port-level behaviour is defined in Essexite-IQ
 interface and the micro-architecture in Essexite-IQ specification. Release 1.1 adds the FP/SIMD issue limit, made
-as an ECO on both released databases (section Release 1.1). Figures of release 1.0 come from run r07, the
-sign-off of both revisions from one clean checkout, unless another run is named, and the release run r09
-rebuilt both layouts bit for bit and repeated every one of its sign-off figures. Figures of release 1.1 come
-from its release run r13.
+as an ECO on both released databases and followed by a repair stage (section Release 1.1). Figures of release
+1.0 come from run r07, the sign-off of both revisions from one clean checkout, unless another run is named, and
+the release run r09 rebuilt both layouts bit for bit and repeated every one of its sign-off figures. Figures of
+release 1.1 come from its release run r16, unless another run is named.
 
 Revisions
 =========
@@ -48,8 +48,10 @@ Release 1.1 adds the FP/SIMD issue limit, MODE bit 3, and its counter FPHOLD at 
 interface, sections Uop timing, Issue ports and order, Register map and Colliding requests). Both revisions
 ship with it. It was made as an ECO on each revision's released routed database, so the outline, the ports,
 every pin and the pin order are those of release 1.0 to the nanometre, no released cell has moved, and the
-abstract LEF is byte for byte that of release 1.0. Its release run r13 ended in SIGNOFF PASS for both
-revisions, and release 1.1 is tagged ``v1.1``.
+abstract LEF is byte for byte that of release 1.0. A repair stage on the ECO'd database then adds a VDD and a
+VSS M7 strap over each macro for the static drop at SS, a buffer at the ``scan_en`` port and hold buffers on
+its paths for the shift mode, inside the LEF's obstruction and without moving a cell. Its release run r16 ended
+in SIGNOFF PASS for both revisions. Tag ``v1.1`` marks release 1.1 before the repair stage (run r13).
 
 For the core, release 1.1 changes the following.
 
@@ -64,9 +66,12 @@ For the core, release 1.1 changes the following.
   behaviour of the released counters, which Essexite-IQ interface now states. It gave the events of the write's
   own cycle as counted until the release 1.1 testbench showed otherwise.
 * The scan chains gain 20 flops, so the lengths and the polarity of six chains change (section Scan).
-* The views are built anew from the ECO'd databases. The LEF is unchanged. The SDC of each mode differs from
+* The views are built anew from the final databases. The LEF is unchanged. The functional SDC differs from
   release 1.0 only in the reference register of the port budgets, the register whose clock arrival is nearest
-  the mean, which the 21 new clock sinks move. The Liberty models, the netlists, the SPEF and the GDS are new.
+  the mean, which the 21 new clock sinks move. The shift SDC also times ``scan_en`` against its 4 ns budget
+  (section Port budgets). The Liberty models, the netlists, the SPEF and the GDS are new.
+* The static drop at SS is within 3 % (section Power), where the databases of release 1.0 and of tag ``v1.1``
+  exceed it at the macros.
 
 Outline and pins
 ================
@@ -193,25 +198,32 @@ shift  ``reg_clk``  ``reg_ack``, ``reg_rdata``, ``scan_out[7]``                 
 ``scan_en`` is held at 0 in the functional mode, which also hands every clock gate to its functional enable.
 In the shift mode it is an input with its 4 ns budget, so its tree to the flops' scan enables and the clock
 gates' test enables is timed, and every flop is timed at the 10 ns test clock on its scan and its functional
-input. In run r07 the sign-off command found no negative
-slack at SS, TT or FF in either mode. The table gives its worst figures. Slacks of paths that touch the pointer
-table macros are estimates, because the macro's timing view is typical only.
+input. In runs r07 and r16 the sign-off command found no negative slack at SS, TT or FF in either mode, and
+the table gives its worst figures. Release 1.0 was timed with ``scan_en`` held at 1 in the shift mode. Slacks of
+paths that touch the pointer table macros are estimates, because the macro's timing view is typical only.
 
 ===================================  ============  ============  ============  ============
 Result                               ``base``      ``strip``     ``base``      ``strip``
-                                     1.0, r07      1.0, r07      1.1, r13      1.1, r13
+                                     1.0, r07      1.0, r07      1.1, r16      1.1, r16
 ===================================  ============  ============  ============  ============
-Worst setup slack, func, SS          +38.5 ps      +29.9 ps      +29.0 ps      +30.0 ps
-Worst hold slack, both modes, FF     +15.5 ps      +16.5 ps      +15.5 ps      +16.5 ps
-Worst output setup slack, func, SS   +177.2 ps     +156.5 ps
-Worst output hold slack, func, FF    +59.0 ps      +56.6 ps
+Worst setup slack, func, SS          +38.5 ps      +29.9 ps      +27.7 ps      +30.0 ps
+Worst hold slack, both modes, FF     +15.5 ps      +16.5 ps      +15.5 ps      +16.3 ps
+Worst output setup slack, func, SS   +177.2 ps     +156.5 ps     +174.6 ps     +156.9 ps
+Worst output hold slack, func, FF    +59.0 ps      +56.6 ps      +58.9 ps      +56.7 ps
+``scan_en`` setup, shift, SS                                     +4.22 ns      +4.01 ns
+``scan_en`` hold, shift, FF                                      > +15.5 ps    +16.3 ps
 ===================================  ============  ============  ============  ============
 
-In release 1.1 the worst setup path of ``base`` runs from ``fp_hold`` through the port-3 mask and picker into
-the port-3 issue register, and in ``strip`` that path has +30.2 ps.
+In run r16 the worst setup path of ``base`` runs from ``fp_hold`` through the port-3 mask and picker into the
+port-3 issue register, and that of ``strip`` from a bank pointer of the pending preselection into its register.
+``scan_en`` reaches every flop and clock gate well within its budget, and in ``base`` no ``scan_en`` path is
+among the worst hold paths of the shift mode, whose slack is +15.5 ps.
 
-At SS the clock reached the 3,567 ``clk`` registers that meet ports at a mean of 381.0 ps in ``base`` and
-411.9 ps in ``strip``, every one within 17.9 ps and 13.7 ps of that mean, against the sign-off limit of 53.3 ps.
+In run r07 at SS the clock reached the 3,567 ``clk`` registers that meet ports at a mean of 381.0 ps in ``base``
+and 411.9 ps in ``strip``, every one within 17.9 ps and 13.7 ps of that mean, against the sign-off limit of
+53.3 ps. In run r16 the 3,586 such registers were within 19.6 ps of their mean of 381.4 ps in ``base`` and 13.6 ps of
+412.4 ps in ``strip``. In the shift mode every ``clk`` flop meets ``scan_en``, and the 9,424 of them were within
+19.7 ps and 16.0 ps of the mean, against the mode's limit of 500 ps.
 
 Execution-unit rules
 ====================
@@ -293,26 +305,32 @@ VDD      8.28, 29.88, 51.48, 73.08, 94.68, 116.28            8.28, 29.88, 51.48,
 VSS      5.08, 26.68, 48.28, 69.88, 91.48, 113.08, 134.68    5.08, 26.68, 48.28, 69.88, 91.48, 113.08
 =======  ==================================================  ==================================================
 
-The static IR drop of the block's own grid was measured from ideal supplies at these pins, against the
-specification's limit of 3 % a rail. The worst point of both rails is at the macro of copy B of bank 1.
+The static IR drop of the block's own grid is judged at SS (0.63 V, 100 C) from ideal supplies at these pins,
+against the specification's limit of 3 % a rail, 18.9 mV. The cells draw the power of the sustained workload at
+SS, and each macro its Liberty power with the specification's 1.5 mW added. The worst point of both rails is at
+the macro of copy B of bank 1, over which release 1.1 runs a VDD and a VSS M7 strap of its own (Essexite-IQ
+specification, section Power grid).
 
 =====  =====================  =====================
-Rail   ``base``, run r07      ``strip``, run r07
+Rail   ``base``, run r16      ``strip``, run r16
 =====  =====================  =====================
-VDD    2.87 % (20.1 mV)       2.87 % (20.1 mV)
-VSS    2.92 % (20.5 mV)       2.93 % (20.5 mV)
+VDD    2.10 % (13.3 mV)       2.10 % (13.3 mV)
+VSS    2.10 % (13.3 mV)       2.11 % (13.3 mV)
 =====  =====================  =====================
 
 As the block is one flat level, its grid takes the whole 3 % from its M8 pins. Any drop in the core's grid up to
-those pins adds to the figures above, so the core's own allowance for this block must leave room for them.
+those pins adds to the figures above, so the core's own allowance for this block must leave room for them. The
+released databases of release 1.0, which have no straps over the macros, drop 3.53 % (22.3 mV) on VDD and
+3.60 % (22.7 mV) on VSS at SS in ``base`` (run r15), and the ECO'd databases of tag ``v1.1`` gave the same
+figures in an analysis of our own with the command's solver and powers.
 
-In run r07, on the sustained workload (``test=workload``, seed 1), the block takes 134.0 mW in ``base`` and
-133.6 mW in ``strip``, at the TT corner in the functional mode with ``clk`` at 1.067 ns and ``reg_clk`` at
-10 ns. Every pin was annotated with activity. Glitch power is left out, because the activity comes from a
-simulation without cell delays. Of the total, 107.0 mW is counted on the sixteen macros. Their power rests only
-on the macro's typical Liberty view and on the budget of 1.5 mW a macro in the specification's limits, so the
-power and the IR drop are estimates.
-Power was not computed at SS or FF, nor in the shift mode.
+In run r16, on the sustained workload (``test=workload``, seed 1), the block takes 129.6 mW in ``base`` and
+129.3 mW in ``strip`` at the SS corner in the functional mode, with ``clk`` at 1.067 ns and ``reg_clk`` at 10 ns.
+Every pin was annotated with activity. Glitch power is left out, because the activity comes from a simulation
+without cell delays. Of the total, 107.0 mW is counted on the sixteen macros: their Liberty power at SS and the
+1.5 mW a macro of the specification's limits. That power rests only on the macro's typical-only Liberty view
+and on that budget, so the power and the IR drop are estimates. At TT the ECO'd databases took 134.0 mW and
+133.6 mW before the repair stage (run r13). Power was not computed at FF, nor in the shift mode.
 
 Views
 =====

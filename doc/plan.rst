@@ -638,8 +638,8 @@ it. Without them a macro's current would run along M6 to a core M7 strap up to 5
 The static drop is judged at SS, 0.63 V and 100 C, and is within 3% of the supply per rail, 18.9 mV. The cells
 draw the power of the sustained workload at that corner, and each macro its Liberty power (about 5.2 mW at
 SS) with 1.5 mW added, about 6.7 mW in all. As the block is one flat level, its grid takes the whole limit,
-measured from the M8 pins. The worst drop of release 1.1 is given in Essexite-IQ integration notes, section
-Power.
+measured from the M8 pins. In release 1.1 the worst drop is 2.10 % (13.3 mV) on VDD in both revisions and
+2.10 % and 2.11 % (13.3 mV) on VSS in ``base`` and ``strip``, at the macro of bank 1 copy B (run r16).
 
 Size
 ====

@@ -28,3 +28,5 @@ r15,release-1.0-strip-ss,6bb759c,signoff-partial,0.0299,,-0.0675,,,
 r15,repaired-strip,d9e793a,signoff,0.0300,0.0,0.0163,0,0,12221.7
 r15,record-base,6bb759c,signoff-record,0.0277,,0.0155,,,
 r15,record-strip,6bb759c,signoff-record,0.0300,,0.0163,,,
+r16,release-base,8ae83e3,signoff-release,0.0277,0.0,0.0155,0,0,12184.5
+r16,release-strip,8ae83e3,signoff-release,0.0300,0.0,0.0163,0,0,12221.7
